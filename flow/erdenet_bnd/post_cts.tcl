@@ -2,9 +2,6 @@ source [file join [file dirname [file normalize [info script]]] clock_figures.tc
 source [file join [file dirname [file normalize [info script]]] clock_delay.tcl]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-foreach name $::split_buffer_names {
-  [$block findInst $name] setPlacementStatus PLACED
-}
 
 
 # trees of the SRAM and partition clock pins
@@ -148,26 +145,49 @@ proc tap_means {taps} {
   return [dict map {tap values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12} }]
 }
 
+# gated branches and the taps above them
+# Gated branches differ in depth and spread, and some come 50 to 80 ps after their tap's mean. Delay buffers can only
+# make a branch later, so the target is the latest branch's mean. Each tap is brought to the target less the lead of its latest branch over the tap's mean, and then each
+# branch that is still early gets delay buffers ahead of its gate.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} { lappend gated_nets [$net getName] }
+}
+set free_taps [lmap name $::core_clk_tap_names { if {![string match *_free $name]} continue; set name }]
+set branches [tap_means [concat $gated_nets $free_taps]]
+set taps [tap_means $::core_clk_tap_names]
+array unset ::tap_cache
+set lead [dict map {tap mean} $taps { expr 0.0 }]
+dict for {net mean} $branches {
+  if {$net in $free_taps} continue
+  set tap [tap_of [$block findNet $net] $::core_clk_tap_names]
+  if {$tap eq "" || ![dict exists $taps $tap]} continue
+  dict set lead $tap [expr {max([dict get $lead $tap], $mean - [dict get $taps $tap])}]
+}
+set target [tcl::mathfunc::max {*}[dict values [dict map {tap mean} $taps { expr {$mean + [dict get $lead $tap]} }]]]
+dict for {tap mean} $taps {
+  utl::info FLW 9245 [format "%s: mean %.1f ps at SS as built, latest branch %.1f ps later" $tap $mean \
+    [dict get $lead $tap]]
+}
+utl::info FLW 9248 [format "core_clk: branches %.1f to %.1f ps at SS as built, target %.1f ps" \
+  [tcl::mathfunc::min {*}[dict values $branches]] [tcl::mathfunc::max {*}[dict values $branches]] $target]
+
 set step 25.0
-set target ""
 for {set round 0} {$round < 4} {incr round} {
   set means [tap_means $::core_clk_tap_names]
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    dict for {tap mean} $means {
-      utl::info FLW 9245 [format "%s: mean %.1f ps at SS as built" $tap $mean]
-    }
-  } else {
+  if {$round > 0} {
     set steps [lsort -real [lmap {tap count} [array get added] {
       expr {([dict get $means $tap] - [dict get $before $tap]) / $count}
     }]]
     if {[llength $steps]} { set step [expr {max(8.0, [lindex $steps [expr {[llength $steps] / 2}]])}] }
   }
-  utl::info FLW 9244 [format "core_clk taps: means %.1f to %.1f ps at SS, target %.1f, %.1f ps a delay buffer" \
+  utl::info FLW 9244 [format "core_clk taps: means %.1f to %.1f ps at SS, target %.1f less each tap's lead, %.1f ps a delay buffer" \
     [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target $step]
   array unset added
   dict for {tap mean} $means {
-    set count [expr {int(($target - $mean) / $step)}]
+    set count [expr {int(($target - [dict get $lead $tap] - $mean) / $step)}]
     if {$count > 0} {
       insert_delay [$block findInst $tap] $tap $count
       set added($tap) $count
@@ -180,17 +200,7 @@ for {set round 0} {$round < 4} {incr round} {
 dict for {tap mean} [tap_means $::core_clk_tap_names] {
   utl::info FLW 9246 [format "%s: mean %.1f ps at SS tuned" $tap $mean]
 }
-# gated branches
-# A clock gate's branch, or a side of one, that the local tree reaches early gets delay buffers ahead of its gate or
-# side buffer, up to the taps' target.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} { lappend gated_nets [$net getName] }
-}
-set gated_nets [concat $gated_nets $::split_net_names]
-set branches [tap_means [concat $gated_nets [lmap name $::core_clk_tap_names { if {![string match *_free $name]} continue; set name }]]]
+set branches [tap_means [concat $gated_nets $free_taps]]
 set delayed 0
 dict for {net mean} $branches {
   set count [expr {int(($target - $mean) / $step)}]

@@ -172,7 +172,9 @@ proc clock_buffer {name master x y} {
 }
 
 proc drive {buffer loads} {
-  set net [[$buffer findITerm Y] getNet]
+  set output [$buffer findITerm Y]
+  if {$output eq "NULL"} { set output [$buffer findITerm GCLK] }
+  set net [$output getNet]
   foreach load $loads {
     $load disconnect
     $load connect $net
@@ -196,13 +198,13 @@ set north_y [expr {($sram_top + [$core yMax]) / 2}]
 set south_y [expr {$sram_bottom - 20 * $micron}]
 
 # gated nets across the SRAM row
-# A clock gate whose registers stand on both sides of the SRAM row had its branch spread over 120 ps by the local
-# tree. Such a gated net gets a buffer for each side beside the gate, which the gate's weak output reaches over a
-# micron, and the builder makes a tree from each buffer to its side's registers.
+# A clock gate whose registers stand on both sides of the SRAM row had its branch spread over 120 ps by the local tree.
+# A buffer for each side beside the gate, tried next, still brought the far side's registers 50 to 80 ps after the
+# rest, through the long wire from the gate across the row. Such a gate is now cloned for the far side: the clone
+# takes the same clock, enable and test enable, stands among the far side's registers and drives them, so that each
+# side's registers hang on a gate of their own region's tap.
 set sram_middle [expr {($sram_bottom + $sram_top) / 2}]
-set ::split_net_names {}
-set ::split_buffer_names {}
-set split_gates {}
+set clones 0
 foreach iterm [$root_net getITerms] {
   set gate [$iterm getInst]
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -214,17 +216,32 @@ foreach iterm [$root_net getITerms] {
     dict lappend sides [expr {$y > $sram_middle ? "north" : "south"}] $load
   }
   if {[dict size $sides] < 2} continue
-  lappend split_gates $gate
   lassign [$gate getLocation] x y
+  set home [expr {$y > $sram_middle ? "north" : "south"}]
   dict for {side loads} $sides {
-    set buffer [clock_buffer [$gate getName]_$side BUFx8_ASAP7_75t_$::clock_vt \
-      [expr {$x + ($side eq "north" ? 1 : -1) * $micron}] $y]
-    [$buffer findITerm A] connect $gated_net
-    drive $buffer $loads
-    lappend ::split_net_names [[[$buffer findITerm Y] getNet] getName]
-    lappend ::split_buffer_names [$buffer getName]
+    if {$side eq $home} continue
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$side]
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} { [$clone findITerm $pin] connect $net }
+    }
+    set net [odb::dbNet_create $block [$gated_net getName]_$side]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    drive $clone $loads
+    $clone setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $clone setPlacementStatus PLACED
+    incr clones
   }
 }
+utl::info FLW 9236 "core_clk: $clones clock gates cloned for registers across the SRAM row"
 
 # sinks by region
 set regions [dict create]
@@ -309,21 +326,14 @@ for {set c 0} {$c < [llength $columns]} {incr c} {
   }
 }
 
-# the builder's nets: taps, gated nets and their sides, and the ring clock
+# the builder's nets: taps, gated nets and the ring clock
 set ::core_clk_tap_names [lmap net $::core_clk_taps { $net getName }]
-set clock_nets [concat $::core_clk_tap_names $::split_net_names]
-# A split gate drives its two side buffers directly: listed, its net would get tree levels of its own above them.
+set clock_nets $::core_clk_tap_names
 foreach gate $gates {
-  if {$gate in $split_gates} continue
   lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 lappend clock_nets [[[$ring_mux findITerm Y] getNet] getName]
-# The builder also moves a buffer that drives a clock net to the middle of its registers, which left a gate's weak
-# output driving 150 um to a side buffer. The side buffers stay fixed beside their gates for the builder.
 detailed_placement
-foreach name $::split_buffer_names {
-  [$block findInst $name] setPlacementStatus FIRM
-}
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets]]
-utl::info FLW 9235 "core_clk: [llength $::core_clk_taps] taps over [llength $columns] columns, [llength $gates] clock gates, [llength $::split_net_names] gated sides, [llength $clock_nets] nets for the builder"
+utl::info FLW 9235 "core_clk: [llength $::core_clk_taps] taps over [llength $columns] columns, [llength $gates] clock gates, [llength $clock_nets] nets for the builder"

@@ -61,6 +61,63 @@ foreach {pin trunk} {ring_clk partition_ring_clock_trunk scan_clk partition_scan
     utl::info FLW 9252 [format "shift: partition %s pins at %.1f ps after %d delay buffers" $pin $mean $count]
   }
 }
+# ring registers
+# In shift the top's ring registers take scan_clk through the ring multiplexer's short tree, 170 ps ahead of the core
+# registers, and hold repair put 500 ps of delay cells into the ring node's handshake, which func bounds to one
+# core_clk period. Delay buffers ahead of the ring registers' tree bring their mean to the core registers'.
+set net [[$block findBTerm ring_clk] getNet]
+while {1} {
+  set load [lindex [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }] 0]
+  if {![string match BUF* [[$load getMaster] getName]]} break
+  set net [[$load findITerm Y] getNet]
+}
+set ring_net [[$load findITerm Y] getNet]
+set ring_roots [lmap iterm [$ring_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [string match partition_ring_clock* [$inst getName]]} continue
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+utl::info FLW 9255 "shift: ring register tree from [join [lmap root $ring_roots { $root getName }]]"
+proc ring_mean {roots} {
+  set ring {}
+  set queue [lmap root $roots { [$root findITerm Y] getNet }]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set ring [$inst getName] 1
+      } elseif {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] scan_clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [dict exists $ring [[$iterm getInst] getName]]} { lappend times [dict get $corners slow] }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+}
+lassign [::clock_arrival::measure scan_clk] name pins means
+set target [expr {[dict get $means slow] * 1e12}]
+set mean [ring_mean $ring_roots]
+utl::info FLW 9253 [format "shift: ring registers at %.1f ps, all registers at %.1f ps at SS" $mean $target]
+set step 20.0
+for {set round 0} {$round < 4 && $mean < $target - $step / 2} {incr round} {
+  set count [expr {max(1, int(($target - $mean) / $step + 0.5))}]
+  foreach root $ring_roots {
+    insert_delay $root [$root getName] $count
+  }
+  estimate_parasitics -placement
+  set before $mean
+  set mean [ring_mean $ring_roots]
+  set step [expr {max(5.0, ($mean - $before) / $count)}]
+  utl::info FLW 9254 [format "shift: ring registers at %.1f ps after %d delay buffers" $mean $count]
+}
 clock_figures::run
 
 # m_axis_tready reaches its 86 flops through one multiplexer, with a few ps of func setup to spare after its 612 ps
@@ -74,4 +131,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min
+# The mark is this session's alone: left in the database, it stops a later repair that resizes a cell on these nets
+# (ODB-0372).
+foreach net [get_nets -of_objects [get_fanout -from [get_ports m_axis_tready] -flat]] {
+  unset_dont_touch $net
+}
 write_db $::env(RESULTS_DIR)/$::env(SHIFT_HOLD_OUT)
