@@ -355,7 +355,12 @@ ports.
 
 ``core_clk`` enters at the middle of the north edge and runs along the north strip, with drops to the SRAM row and to each
 partition's ``core_clk`` pin. The top's tree takes the partition's insertion from its timing view and is balanced against
-it. SRAM clock pins join the tree after the register tree is built. In ``shift`` the same trunk carries ``scan_clk``.
+it. SRAM clock pins join the tree after the register tree is built. The top's registers fall into sixteen regions, north
+and south of the SRAM row in each SRAM pair's column, and each region has one tap for its clock gates and one for its
+ungated registers. A clock gate whose registers stand on both sides of the SRAM row is cloned, so that each side's
+registers hang on a gate of their own region. Delay buffers bring every tap and gated branch to the latest branch's mean
+arrival. In ``shift`` the same trunk carries ``scan_clk``, and the top's ring registers are brought to the core registers'
+mean arrival.
 
 ``rx_fclk{c}`` runs from its pin through one input buffer to partition *c*'s pin, 5 um away. Inside, the mux and a spine
 along the middle capture row reach the 72 capture flops, and delay cells go on the data where the clock path is longer.

@@ -86,11 +86,14 @@ export PARTITION_CORE_INSERTION = 135.3 161.7 78.9 91.9
 # detailed route
 # The router takes its layers from set_routing_layers (PRE_DETAIL_ROUTE_TCL), M2 to M7 like the global routes.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
-export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
 # eco
 # flow/erdenet_bnd/eco.tcl repairs what extraction of the routed database shows, func at both corners and then
-# shift's hold.
+# shift's hold. A hold miss that repair_timing leaves gets a delay cell ahead of its pin, whose delay at SS is about
+# 35 ps.
+export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+export ECO_HOLD_CELL_DELAY = 35
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires, and a DECAPx10 beside some
@@ -101,3 +104,7 @@ export PLAIN_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_A
 # The partitions' layout is merged from their own GDS. The SRAM has no layout in the platform and stays an abstract.
 CHANNEL_GDS ?= $(TOP_ROOT)/build/flow/bnd_channel/results/asap7/bnd_channel/base/6_final.gds
 export ADDITIONAL_GDS = $(CHANNEL_GDS)
+
+# hand-off views
+# the typical timing view is written from these libraries
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(CHANNEL_ABSTRACT)/bnd_channel_typ.lib

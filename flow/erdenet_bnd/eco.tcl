@@ -72,6 +72,38 @@ if {$repair_setup} {
 }
 if {$repair_hold} {
   repair_timing -hold -hold_margin 10 -verbose
+  # repair_timing can leave an endpoint that it does not repair (RSZ-0064), as it left u_egress.consumed's D pin
+  # 10 ps short at global route while the same pin had 70 ps of setup slack. Each endpoint still under the floor gets
+  # a delay cell ahead of its pin where its setup slack covers the cell's delay at SS with 20 ps to spare.
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $hold_floor]
+    if {![llength $ends]} break
+    # the path ends are read before any cell goes in, which invalidates them
+    set pins {}
+    foreach end $ends {
+      lappend pins [list [get_property $end endpoint] [get_property $end slack]]
+    }
+    set round_added 0
+    foreach entry $pins {
+      lassign $entry pin hold
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $::env(ECO_HOLD_CELL_DELAY) + 20} {
+        puts "eco: [get_full_name $pin] hold $hold ps left, setup $setup ps"
+        continue
+      }
+      # a port or a pin that insert_buffer refuses is left and named
+      if {[catch {insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name eco_hold_$added \
+        -net_name eco_hold_net_$added} message]} {
+        puts "eco: [get_full_name $pin] hold $hold ps left: $message"
+        continue
+      }
+      incr added
+      incr round_added
+    }
+    if {!$round_added} break
+  }
+  puts "eco $mode: $added delay cells at endpoints that repair_timing left"
 }
 
 # only the new and resized cells move
