@@ -71,7 +71,7 @@ abstract-bnd_channel: $(CHANNEL_KEYS)/abstract.done
 CHANNEL_SYNTH_SETTINGS := $(shell sed -n '/^\# synthesis/,/^\# timing/p' $(CHANNEL_CONFIG) | grep '^export' | sha256sum | cut -c1-16)
 
 $(CHANNEL_KEYS)/synth.key: FORCE
-	$(call content_key,$(CHANNEL_RTL),$(CHANNEL_SYNTH_SETTINGS) $(CHANNEL_PARAMS) $(DONT_USE) $(CHANNEL_PERIOD))
+	$(call content_key,$(CHANNEL_RTL) flow/bnd_channel/synth_canonicalize.tcl,$(CHANNEL_SYNTH_SETTINGS) $(CHANNEL_PARAMS) $(DONT_USE) $(CHANNEL_PERIOD))
 
 # A stage runs when its key differs from the one that it last ran with, or when its result is missing. A key that
 # changed and changed back costs a touch.

@@ -18,6 +18,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(CHANNEL_FLOW)/synth_canonicalize.tcl
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 0
 
