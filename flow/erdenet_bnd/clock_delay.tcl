@@ -20,3 +20,20 @@ proc insert_delay {buffer name count} {
   }
 }
 
+
+# The hand-built tree names each buffer's output net after the buffer. A SPEF node "net:index" of such a net then reads
+# as a pin of that instance and is dropped (STA-1652), which left the trunk's wires without parasitics, so these nets
+# are renamed once the tree is done.
+proc unique_net_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    for {set i 1} {[$block findNet $new] ne "NULL"} {incr i} { set new ${name}_net$i }
+    $net rename $new
+    incr renamed
+  }
+  utl::info FLW 9257 "$renamed clock nets renamed apart from their buffers"
+}

@@ -233,3 +233,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 clock_figures::run
+unique_net_names

@@ -136,4 +136,5 @@ report_worst_slack -min
 foreach net [get_nets -of_objects [get_fanout -from [get_ports m_axis_tready] -flat]] {
   unset_dont_touch $net
 }
+unique_net_names
 write_db $::env(RESULTS_DIR)/$::env(SHIFT_HOLD_OUT)
