@@ -38,7 +38,13 @@ puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps" $mode $setup_slac
 set hold_floor $::env(ECO_HOLD_FLOOR)
 set repair_setup [expr {$mode eq "func" && $setup_slack < 0}]
 set repair_hold [expr {$hold_slack < $hold_floor}]
-if {!$repair_setup && !$repair_hold} {
+# slew and capacitance on the routed wires, in the func round
+# The repair at global route aims SLEW_MARGIN below the limits, and still left a 104-load net 95 ps over the slew limit
+# once routed.
+set drv_violations [expr {$mode eq "func" ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
+puts "eco $mode: $drv_violations slew and capacitance violations"
+set repair_drv [expr {$drv_violations > 0}]
+if {!$repair_setup && !$repair_hold && !$repair_drv} {
   puts "eco $mode: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
   exit
@@ -66,6 +72,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+if {$repair_drv} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+}
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -verbose
 }
