@@ -107,7 +107,34 @@ foreach net [$block getNets] {
   }
   incr touched
 }
-puts "eco $mode: $touched nets to route again"
+# A new or resized cell can leave a neighbour's pin without an access point for its old wires (DRT-1231 on a scan
+# enable pin, whose net the repair had not touched), so the nets of every cell within 2 um of one are routed again too.
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  lappend changed [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $changed {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+      incr neighbours
+    }
+    break
+  }
+}
+puts "eco $mode: $touched nets to route again, $neighbours of them beside the changed cells"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_${mode}_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
