@@ -38,7 +38,13 @@ puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps" $mode $setup_slac
 set hold_floor $::env(ECO_HOLD_FLOOR)
 set repair_setup [expr {$mode eq "func" && $setup_slack < 0}]
 set repair_hold [expr {$hold_slack < $hold_floor}]
-if {!$repair_setup && !$repair_hold} {
+# slew and capacitance on the routed wires, in the func round
+# The repair at global route aims SLEW_MARGIN below the limits, and still left a 104-load net 95 ps over the slew limit
+# once routed.
+set drv_violations [expr {$mode eq "func" ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
+puts "eco $mode: $drv_violations slew and capacitance violations"
+set repair_drv [expr {$drv_violations > 0}]
+if {!$repair_setup && !$repair_hold && !$repair_drv} {
   puts "eco $mode: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
   exit
@@ -66,6 +72,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+if {$repair_drv} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+}
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -verbose
 }
@@ -98,7 +107,34 @@ foreach net [$block getNets] {
   }
   incr touched
 }
-puts "eco $mode: $touched nets to route again"
+# A new or resized cell can leave a neighbour's pin without an access point for its old wires (DRT-1231 on a scan
+# enable pin, whose net the repair had not touched), so the nets of every cell within 2 um of one are routed again too.
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  lappend changed [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $changed {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+      incr neighbours
+    }
+    break
+  }
+}
+puts "eco $mode: $touched nets to route again, $neighbours of them beside the changed cells"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_${mode}_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
