@@ -130,3 +130,27 @@ $(TOP_BE_KEYS)/final.done: $(TOP_BE_KEYS)/final.key $(TOP_BE_KEYS)/eco.done $(ca
 	  $(PLATFORM_LEF)/fakeram7_256x256.lef $(TOP_ABSTRACT_DIR)/bnd_channel.lef" \
 	  -rd width=1400 -rd height=640 -rd image=$(TOP_BE_WORK)/final.png && \
 	  cp $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_WORK)/final.odb && cp $(TOP_BE_RESULTS)/6_final.gds $(TOP_BE_WORK)/final.gds)
+
+# hand-off views of the routed top: GDS (the partitions' merged in), LEF, Liberty at each corner (each written in a
+# session of its own, from the func SDC without its set_driving_cell, which write_timing_model would count into every
+# arc), netlist, SPEF and the SDC of both modes
+TOP_HANDOFF := $(CURDIR)/build/handoff/erdenet_bnd
+TOP_BE_VARS = $(abspath $(TOP_BE_WORK))/objects/asap7/erdenet_bnd/base/vars.tcl
+TOP_VIEW = ( cd $(TOP_BE_RESULTS) && FLOW_HOME=$(FLOW_HOME) ABSTRACT_VARS=$(TOP_BE_VARS) \
+  ABSTRACT_SDC=$(TOP_HANDOFF)/views/erdenet_bnd.views.sdc ABSTRACT_NAME=erdenet_bnd \
+  ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef CHANNEL_ABSTRACT=$(TOP_ABSTRACT_DIR) \
+  ABSTRACT_OUT=$(TOP_HANDOFF) ABSTRACT_CORNER=$(1) openroad -exit -no_init -threads $(TOP_BE_THREADS) \
+  -log $(TOP_BE_LOGS)/handoff_$(1).log $(CURDIR)/flow/common/abstract.tcl )
+
+.PHONY: handoff-erdenet_bnd
+handoff-erdenet_bnd: $(TOP_BE_KEYS)/final.done
+	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)/views
+	$(TOP_BE_ORFS) vars > /dev/null
+	sed '/^set_driving_cell/d' constraints/erdenet_bnd.func.sdc > $(TOP_HANDOFF)/views/erdenet_bnd.views.sdc
+	grep -q set_driving_cell constraints/erdenet_bnd.func.sdc && ! grep -q set_driving_cell $(TOP_HANDOFF)/views/erdenet_bnd.views.sdc
+	$(call TOP_VIEW,slow) && $(call TOP_VIEW,typ) && $(call TOP_VIEW,fast)
+	cp $(TOP_BE_RESULTS)/6_final.gds $(TOP_HANDOFF)/erdenet_bnd.gds
+	cp $(TOP_BE_RESULTS)/6_final.v $(TOP_HANDOFF)/erdenet_bnd.v
+	cp $(TOP_BE_RESULTS)/6_final.spef $(TOP_HANDOFF)/erdenet_bnd.spef
+	cp constraints/erdenet_bnd.func.sdc constraints/erdenet_bnd.shift.sdc $(TOP_HANDOFF)/
+	rm -rf $(TOP_HANDOFF)/views
