@@ -95,6 +95,28 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - not run
      - 46.9% with macros, 44,066 cells
      - Top clock tree and global route
+   * - third route to GDS
+     - partition
+     - 35eeb55, ECO 97a11a0
+     - routed, ECO, filled, GDS, sign-off run
+     - +34.2 / not read after route (ECO's reading)
+     - 0
+     - +6.6 func, +5.1 shift
+     - 0 (global route)
+     - 0 router markers
+     - 3,318 um2, 64.9%, 21,140 cells
+     - Partition third route to GDS
+   * - route to GDS
+     - top
+     - 4ec906c
+     - routed, filled, GDS (ECO stopped), sign-off run without drc
+     - +2.6 (extracted, trunk wires missing)
+     - 
+     - -9.3 func, -67.8 shift (extracted, trunk wires missing)
+     - 0 (global route)
+     - 0 router markers
+     - 46.9% with macros, 44,017 cells
+     - Top route to GDS
    * - mutants
      - both
      - 5ce3537

@@ -5,11 +5,12 @@ Erdenet-BND is the packet bonding reassembler of a 400G bonding chip. It receive
 256 x 256 SRAMs, and sends the packets in sequence-tag order on one 512-bit AXI4-Stream egress. It is built in ASAP7 at
 1,062.5 MHz as eight hardened channel partitions (`bnd_channel`) under one top (`erdenet_bnd`).
 
-<img src="runs/pictures/bnd_channel-routed-2.png" width="130" alt="routed channel partition"> <img src="runs/pictures/erdenet_bnd-grt.png" width="520" alt="top after global route">
+<img src="runs/pictures/bnd_channel-routed-3.png" width="130" alt="routed channel partition"> <img src="runs/pictures/erdenet_bnd-routed.png" width="560" alt="routed top">
 
-The pictures are the routed channel partition (46.9 x 117.2 um) and the top (680.1 x 309.1 um) after global route, with
-its standard cells' density. The design is **not signed off**. The partition is routed to GDS and passes every sign-off
-check but rtl's register-by-register comparison. The top has been through its clock tree and global route; its detailed route, GDS and sign-off are open.
+The pictures are the routed channel partition (46.9 x 117.2 um) and the routed top (680.1 x 309.1 um) with its wiring and
+supply straps. The design is **not signed off**. The partition's third route passes every sign-off check but the slew
+limit at 6 pins. The top is routed to GDS without its ECO; its sign-off run, in parts and without drc, stops on the
+names of its hand-built clock nets and on untapped wells.
 The RTL of both levels is frozen at commit 00d6b5e.
 
 ## Targets and results
@@ -28,40 +29,48 @@ partition's timing view and the SRAM's typical view and are estimates.
 | partition routed hold WNS at FF, func / shift | met | +6.2 / +6.2 ps | partition second route, 14484aa |
 | partition utilization | 58% starting | 58.0% starting, 64.8% routed | partition second route, 14484aa |
 | partition size | about 20,000 cells | 21,090 routed cells (`DESC_DEPTH` 32) | partition second route, 14484aa |
-| SLVT share | at most 28% | partition 2.6%, top 8.7% (placed) | partition second route; top second placement |
+| SLVT share | at most 28% | partition 2.6%, top 13.3% of cells, 10.1% of area (routed) | partition second route; top route to GDS |
 | `core_clk` skew and insertion inside the partition | at most 100 ps and 595 ps (whole hierarchy) | 32.3 ps, 117.8 to 226.5 ps at SS | partition second route, 14484aa |
 | `rx_fclk` insertion, capture spread, bit skew, partition alone | 350 ps, 80 ps, ±100 ps | 158.8 ps, 3.5 ps, -11.0 to +59.5 ps at SS | partition second route, 14484aa |
 | ingress bit skew, placed top with the partitions | ±100 ps | +6.2 to +86.7 ps at SS (estimated wires, no top clock tree) | own ingress check on the first placement |
 | top placed WNS, `core_clk` at SS | within 5% (-47 ps) | +5.4 ps | top second placement, 00d6b5e |
-| top WNS after global route, `core_clk` at SS | met | -4.4 ps setup, -18.8 ps hold | top clock tree and global route, 14484aa |
-| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 145 ps and 440 to 585 ps at SS (estimate after global route) | top clock tree and global route, 14484aa |
+| top WNS after global route, `core_clk` at SS | met | -6.0 ps setup, -10.2 ps hold | top route to GDS, 4ec906c |
+| top routed timing, extracted | met | +2.6 ps setup, -9.3 ps hold in func, -67.8 ps hold in shift (FF); the SPEF lacks the clock trunk's wires, so these are not sign-off figures | top route to GDS, 4ec906c |
+| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 70.4 ps and 461.2 to 531.6 ps at SS, 58.6 ps at FF (estimate after global route, the partitions' insertion from their views); not yet read on the routed top | top route to GDS, 4ec906c |
 | top size | 14,000 own plus about 7,000 egress FIFO | 30,462 cells after synthesis | top second placement, 00d6b5e |
 | static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top open | partition second route |
 | scan shift through every chain | every chain flushed | partition final netlist: 4 chains; top at its first placement: all 36 chains | partition second route; scan shift run of the first placement |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (drc, lvs, slack, electrical, crossings, equiv, gatesim, bench, coverage, mutants, power, ir and the rest); rtl fails on register correspondence (descriptor FIFO, then 83 ring-node registers after a [[retimed]] entry, pending); figures recorded in runs/signoff.csv | partition second route, 14484aa |
-| sign-off, top | SIGNOFF PASS | lock, design, bench, mutants, coverage and the early checks pass; the rest is not run | CI, 14484aa |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (rtl, drc, lvs, equiv, gatesim, slack, power, ir, bench, coverage, mutants and the rest); electrical fails on 6 pins over the slew limit at SS (372 ps against 320 ps); figures in runs/signoff.csv | partition third route, 97a11a0 |
+| sign-off, top | SIGNOFF PASS | in parts, without drc: lock, design, size, bench, coverage, mutants and placement pass; lvs fails (1,576 untapped n-wells); equiv, rtl, structure, crossings, gatesim, power and ir stop on the netlist's names | top route to GDS, 4ec906c |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the Murphi models of the merge; the RTL of both levels,
 frozen; the self-checking bench with its twelve runs, scan mode included; mutants and coverage at both levels; the
-four-state reset check; the constraints of both levels in both modes; the partition from floorplan to GDS with its
-hand-off views (`make handoff-bnd_channel`); the top's placement with positive slack; the project's own checks (scan
-shift simulation, flat timing, whole-hierarchy clock tree, ingress report, threshold mix and utilization, floorplan and
-scan targets), each seen to fail on a bad input.
+four-state reset check; the constraints of both levels in both modes; the partition from synthesis to GDS with its
+hand-off views (`make handoff-bnd_channel`), its register correspondence with the RTL and every sign-off check but the
+slew limit closed on its third route (the hand-off views come from its second route); the top's placement with positive slack; the top's clock tree within the
+specification's skew and insertion after global route (estimate); the top's detailed route with no marker; the
+project's own checks (scan shift simulation, flat timing, whole-hierarchy clock tree, ingress report, threshold mix and
+utilization, floorplan and scan targets), each seen to fail on a bad input.
 
-Open, and listed in `signoff/pending`: the top's `core_clk` skew (134 ps at its registers after global route, over
-100 ps) and its hold after global route (-18.8 ps); the top's detailed route, ECO, GDS, hand-off views and sign-off;
-the own checks of the whole hierarchy, which wait for the routed top; `make signoff` has been written but not yet run
-from a clean checkout. The top's own cell count (30,462) exceeds the plan's 21,000, mainly because the read tree is
-fully registered in 64-bit slices and the egress FIFO holds 8 x 593 bits. The locked limits set the size check at
-40,000 and 28,000 cells, twice the requirements' plan (pending row size_plan).
+Open, and listed in `signoff/pending`: the partition's 6 pins over the slew limit at SS; the top's hand-built clock nets share their buffers' names, which stops every
+netlist-based check of the routed top and drops the trunk's parasitics (renamed in the flow, not yet run); its rows
+between the partitions have no well taps; its ECO, whose detailed route was stopped, so the routed top keeps a func hold
+miss at `u_egress.consumed` and shift hold misses at the ring node; drc, timing and the hand-off views of the routed top
+(`make handoff-erdenet_bnd` is written but not run); the own checks of the whole
+hierarchy; `make signoff` from a clean checkout. The top's own cell count (30,462 after synthesis) exceeds the plan's
+21,000, mainly because the read tree is fully registered in 64-bit slices and the egress FIFO holds 8 x 593 bits. The
+locked limits set the size check at 40,000 and 28,000 cells, twice the requirements' plan (pending row size_plan).
 
 Weaknesses known: the scan chains are not balanced (the partition's rx chain is 653 flops against 1,374 to 1,458); the
 top instantiates its eight partitions and SRAM pairs written out by name, which the duplicates report shows as
 repetition, as are the ECO scripts of the two levels; the shift simulation finds a reordered chain only when its length
-or inversion changes; the partition ECO repairs only hold misses, so the 4 to 6 ps that flat timing takes from hold
-inside a block are left to the flat check.
+or inversion changes; the partition ECO repairs only misses, so the 4 to 6 ps that flat timing takes from hold inside a
+block are left to the flat check; the top's detailed route and each ECO route take 100 and 40 minutes or more, since the
+top's die is 680 x 309 um with 7.5% of its free core in standard cells; fill puts 3.56 million single and half-site
+fillers into it, which slows every check of the layout (placement alone 17 minutes); the top's synthesis keeps its ring
+node's state register binary as the partition's does, which has not yet run through the top's flow.
 
 ## Using it
 
