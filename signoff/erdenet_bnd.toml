@@ -4,6 +4,8 @@ patience = 4
 
 [vars]
 channel = "build/flow/bnd_channel/abstract"
+# the partition's own whole sign-off run on the same GDS, which lets the top take its layout as checked
+channel_run = "build/signoff/bnd_channel"
 
 [files]
 synth = "build/flow/erdenet_bnd/synth.v"
@@ -35,6 +37,7 @@ name = "bnd_channel"
 lef = "$channel/bnd_channel.lef"
 lib = { slow = "$channel/bnd_channel_slow.lib", typical = "$channel/bnd_channel_typ.lib", fast = "$channel/bnd_channel_fast.lib" }
 gds = "build/flow/bnd_channel/results/asap7/bnd_channel/base/6_final.gds"
+report = "$channel_run/report.json"
 
 [[crossing]]
 scheme = "reset"

@@ -88,6 +88,8 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 5 -verbos
 # hold of 5.9 ps (60 buffers, 124 nets) left the router at 403 and then 327 markers after passes of 9 minutes each.
 # The ECO therefore repairs misses only, and the flat timing check judges the rest.
 export ECO_HOLD_FLOOR = 0
+# the ports that the func SDC holds at 0, freed while the ECO repairs slew and capacitance
+export ECO_FUNC_ZERO_PORTS = scan_mode scan_en
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires, and a DECAPx10 beside some

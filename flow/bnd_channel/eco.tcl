@@ -41,6 +41,12 @@ set repair_hold [expr {$hold_slack < $hold_floor}]
 # slew and capacitance on the routed wires, in the func round
 # The repair at global route aims SLEW_MARGIN below the limits, and still left a 104-load net 95 ps over the slew limit
 # once routed.
+# A net that case analysis holds constant still has its slew judged at sign-off, but repair_design passes over it: an
+# INVx1 on scan_mode left 6 pins at 372 ps at SS. The ports that the func SDC holds at 0 (ECO_FUNC_ZERO_PORTS) are
+# therefore free while slew and capacitance are counted and repaired, and held again for timing repair.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
+}
 set drv_violations [expr {$mode eq "func" ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
 puts "eco $mode: $drv_violations slew and capacitance violations"
 set repair_drv [expr {$drv_violations > 0}]
@@ -74,6 +80,9 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 if {$repair_drv} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+}
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
 }
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -verbose
