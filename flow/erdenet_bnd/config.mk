@@ -94,6 +94,11 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1 -verbos
 # 35 ps.
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 export ECO_HOLD_CELL_DELAY = 35
+# Slew and capacitance are repaired on the routed wires with these margins (%), with the ports that the func SDC holds
+# at 0 left free.
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
+export ECO_FUNC_ZERO_PORTS = scan_mode scan_en
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires, and a DECAPx10 beside some

@@ -39,7 +39,21 @@ puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps" $mode $setup_slac
 set hold_floor 6
 set repair_setup [expr {$mode eq "func" && $setup_slack < 0}]
 set repair_hold [expr {$hold_slack < $hold_floor}]
-if {!$repair_setup && !$repair_hold} {
+# slew and capacitance on the routed wires, in the func round
+# A net that case analysis holds constant still has its slew judged at sign-off, but repair_design passes over it (an
+# INVx1 on the partition's scan_mode left 6 pins at 372 ps at SS). The ports that the func SDC holds at 0
+# (ECO_FUNC_ZERO_PORTS) are therefore free while slew and capacitance are counted and repaired, and held again for
+# timing repair.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
+}
+set drv_violations [expr {$mode eq "func" ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
+puts "eco $mode: $drv_violations slew and capacitance violations"
+set repair_drv [expr {$drv_violations > 0}]
+if {$mode eq "func" && !$repair_drv} {
+  set_case_analysis 0 [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
+}
+if {!$repair_setup && !$repair_hold && !$repair_drv} {
   puts "eco $mode: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
   exit
@@ -67,6 +81,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+if {$repair_drv} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  set_case_analysis 0 [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
+}
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -verbose
 }
@@ -131,7 +149,37 @@ foreach net [$block getNets] {
   }
   incr touched
 }
-puts "eco $mode: $touched nets to route again"
+# A new or resized cell can leave a neighbour's pin without an access point for its old wires (DRT-1231 in the
+# partition's ECO, on a net that the repair had not touched), so the nets of every cell within 2 um of one are routed
+# again too. Clock nets and the pins of macros keep their wires: a clock net routed again would move the tree's
+# arrivals that the round was judged on.
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  lappend changed [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach area $changed {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+      incr neighbours
+    }
+    break
+  }
+}
+puts "eco $mode: $touched nets to route again, $neighbours of them beside the changed cells"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_${mode}_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
