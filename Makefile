@@ -244,7 +244,8 @@ views-placed-bnd_channel: $(CHANNEL_KEYS)/place.done
 	done
 
 # sign-off of the routed partition, every group
-CHANNEL_SIGNOFF_OUT ?= build/signoff_chan_full
+# The top's sign-off takes the partition's layout as checked from this run, on the same GDS.
+CHANNEL_SIGNOFF_OUT ?= build/signoff/bnd_channel
 
 signoff-bnd_channel: $(CHANNEL_KEYS)/abstract.done
 	$(SIGNOFF) run signoff/bnd_channel.toml --out $(CHANNEL_SIGNOFF_OUT) -j $(NUM_CORES)
@@ -298,8 +299,9 @@ signoff:
 signoff-steps: signoff-run-bnd_channel handoff-bnd_channel scan-shift-bnd_channel own-checks-bnd_channel \
   signoff-run-erdenet_bnd scan-shift-erdenet_bnd own-checks-erdenet_bnd check-bnd_channel check-erdenet_bnd
 
+# the partition's run goes where the top's configuration looks for it (channel_run)
 signoff-run-bnd_channel: $(CHANNEL_KEYS)/abstract.done
-	$(SIGNOFF) run signoff/bnd_channel.toml --out $(SIGNOFF_OUT)/bnd_channel -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/bnd_channel.toml --out $(CHANNEL_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
 signoff-run-erdenet_bnd: final-erdenet_bnd
 	$(SIGNOFF) run signoff/erdenet_bnd.toml --out $(SIGNOFF_OUT)/erdenet_bnd -j $(SIGNOFF_THREADS)
