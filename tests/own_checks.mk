@@ -97,3 +97,38 @@ own-checks-fail:
 	@$(call own_expect_fail,$(call own_session,$(OWN_FAIL)/ingress_stuck,bnd_channel,ingress_report,SS,func,$(OWN_STUCK)),$(OWN_FAIL)/ingress_stuck,^FAIL channel 0: every bit)
 	@$(call own_expect_fail,$(call own_cell_mix,$(OWN_FAIL)/cell_mix_tight,bnd_channel,$(OWN_TIGHT)),$(OWN_FAIL)/cell_mix_tight,^FAIL SLVT)
 	@$(call own_expect_fail,$(call own_cell_mix,$(OWN_FAIL)/cell_mix_missing,bnd_channel,CHECK_ODB=$(OWN_FAIL)/none.odb),$(OWN_FAIL)/cell_mix_missing,^FAIL cannot run)
+
+# n-well taps of the merged layout, with the tap cells of every level inside it
+# The sign-off command's wells item takes its taps from the top's database, which does not hold the partitions' own
+# tap cells, while the merged GDS holds the partitions' n-wells. This check reads both from the GDS.
+OWN_CHANNEL_GDS ?= $(OWN_CHANNEL_RESULTS)/6_final.gds
+OWN_TOP_GDS ?= build/flow/erdenet_bnd/final.gds
+OWN_PYTHON ?= $(PYTHON_EXE)
+
+# report stem, gds, settings
+own_well_taps = mkdir -p $(dir $(1)) && $(OWN_PYTHON) scripts/well_taps.py --gds $(2) --report $(1).txt $(3) > $(1).log 2>&1
+
+define own_wells
+.PHONY: own-wells-$(1)
+own-checks-$(1): own-wells-$(1)
+
+own-wells-$(1):
+	@$$(call own_well_taps,$(OWN_OUT)/$(1)/well_taps,$(2),) || \
+	  { grep -h '^FAIL' $(OWN_OUT)/$(1)/well_taps.txt || tail -n 3 $(OWN_OUT)/$(1)/well_taps.log; exit 1; }
+	@tail -n 1 $(OWN_OUT)/$(1)/well_taps.txt
+endef
+
+$(eval $(call own_wells,bnd_channel,$(OWN_CHANNEL_GDS)))
+$(eval $(call own_wells,erdenet_bnd,$(OWN_TOP_GDS)))
+
+# The partition's taps in its lowest 10 um are removed, so its lowest rows' n-wells reach none, and a GDS that does
+# not exist cannot be read.
+OWN_DROP_TAPS := --drop-taps 0,0,47,10
+
+.PHONY: own-wells-fail
+own-checks-fail: own-wells-fail
+
+own-wells-fail:
+	@mkdir -p $(OWN_FAIL)
+	@$(call own_expect_fail,$(call own_well_taps,$(OWN_FAIL)/wells_dropped,$(OWN_CHANNEL_GDS),$(OWN_DROP_TAPS)),$(OWN_FAIL)/wells_dropped,^FAIL well taps: [0-9]* of [0-9]* n-wells reach no tap)
+	@$(call own_expect_fail,$(call own_well_taps,$(OWN_FAIL)/wells_missing,$(OWN_FAIL)/none.gds,),$(OWN_FAIL)/wells_missing,^FAIL well taps: cannot run)
