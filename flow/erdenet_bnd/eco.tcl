@@ -1,6 +1,7 @@
 # One ECO round on the routed database in one mode: timing on extracted parasitics at both corners, repair of what
 # fails, and routing of the nets that the repair touched. Run with ORFS 'make run', ECO_MODE (func or shift),
-# ECO_IN and ECO_OUT (databases in the results folder) and ECO_SPEF (extracted from ECO_IN).
+# ECO_IN and ECO_OUT (databases in the results folder), ECO_SPEF (extracted from the routed database) and ECO_ROUTE
+# (0 leaves the touched nets on their global routes for the next round to route).
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -53,9 +54,28 @@ set repair_drv [expr {$drv_violations > 0}]
 if {$mode eq "func" && !$repair_drv} {
   set_case_analysis 0 [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
 }
+# signal nets with pins at both ends and no wires, which a round without routing leaves to the next
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
 if {!$repair_setup && !$repair_hold && !$repair_drv} {
   puts "eco $mode: nothing to repair"
-  file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  set unrouted [unrouted_nets]
+  if {!$::env(ECO_ROUTE) || !$unrouted} {
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
+    exit
+  }
+  puts "eco $mode: $unrouted nets left unrouted by the round before"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_${mode}_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
   exit
 }
 
@@ -181,5 +201,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco $mode: $touched nets to route again, $neighbours of them beside the changed cells"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_${mode}_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+if {$::env(ECO_ROUTE)} {
+  puts "eco $mode: [unrouted_nets] nets to route"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_${mode}_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+} else {
+  puts "eco $mode: routed with the next round"
+}
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
