@@ -81,6 +81,45 @@ the ECO's repair_design, timed on the extracted wires with estimated wires for w
 left these, and the routed buffers came out slower. The next step is a second ECO round on the rerouted database, with
 the repair judged again on its own extraction.
 
+That reading of the cause was wrong, as the next section shows.
+
 Every other check passed, rtl among them (every register's next state matches the RTL; 24 of 15,297 compare points, CRC
 bits of the parser, rest on 20,000 random cycles), with drc, lvs, equiv, gatesim, crossings, slack, power, ir, bench,
 coverage and mutants. Its figures replace the second route's in ``runs/signoff.csv``.
+
+ECO on the constant nets
+------------------------
+
+The 6 pins lie on one net, driven by an INVx1 from the ``scan_mode`` port. The flow's extraction of the routed
+database reads the same slews as sign-off (372.3 ps at ``_28841_/A1``), and the net was already over the limit before
+the ECO (357.7 ps at its driver). The func SDC holds ``scan_mode`` and ``scan_en`` at 0 by case analysis, and
+repair_design passes over a net that case analysis holds constant, while sign-off still judges its slew. The ECO's
+func round now frees the ports that the func SDC holds at 0 (``ECO_FUNC_ZERO_PORTS``) while it counts and repairs slew
+and capacitance, and holds them again for timing repair. A trial on the routed database buffered 5 nets, resized one
+cell and left no violation.
+
+The ECO stage ran again on the same routed database with the flow of commit 3280183 (6 threads): repair_design
+inserted 5 buffers and resized one cell, 1,146 nets were routed again, 1,133 of them beside the changed cells, and the
+detailed route took 29 minutes over five passes (3,080, 392, 354, 12 and 0 markers). The shift round found nothing to
+repair (worst hold 6.5 ps). The partition now has 21,145 cells.
+
+``signoff run signoff/bnd_channel.toml -j 6 --record`` on that database, at commit 47e4e9c with the pending rows of the
+slew removed, gave **SIGNOFF PASS**: 26 checks passed, and frozen, macros, antenna, rebuilt, levels, goals, faults and
+record had nothing to judge. It took 23 minutes. Excerpts:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 140 s
+   PASS  slack        39 of 39 items passed, 141 s
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 1137 s
+   PASS  rtl          6 of 6 items passed, 1135 s
+   PASS  gatesim      24 of 24 items passed, 1228 s
+   PASS  mutants      2 of 2 items passed, 1386 s
+   figures: ... cell_area_um2=3319.3 wire_length_um=1.0901e+05 power_mw=8.4391 period_ns=0.94118
+            setup_slack_ns=0.034102 hold_slack_ns=0.006527 timed_endpoints=20766 ...
+   SIGNOFF PASS bnd_channel: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures replace the earlier ones in ``runs/signoff.csv``. Setup slack at sign-off is +34.1 ps and hold +6.5 ps.
+The timing views for the top were written from this database, each corner in a session of its own. They differ from
+the views of the first ECO by under 1 ps in the arcs read (for example 152.79 against 152.95 ps).

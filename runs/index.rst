@@ -106,6 +106,17 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - 0 router markers
      - 3,318 um2, 64.9%, 21,140 cells
      - Partition third route to GDS
+   * - third route, ECO on the constant nets
+     - partition
+     - 35eeb55, ECO 3280183, sign-off 47e4e9c
+     - routed, ECO, filled, GDS, SIGNOFF PASS
+     - +34.1 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0 (global route)
+     - 0 router markers, drc passes
+     - 3,319 um2, 64.9%, 21,145 cells
+     - Partition third route to GDS, section ECO on the constant nets
    * - route to GDS
      - top
      - 4ec906c
