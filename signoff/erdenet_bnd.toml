@@ -6,11 +6,13 @@ patience = 4
 channel = "build/flow/bnd_channel/abstract"
 # the partition's own whole sign-off run on the same GDS, which lets the top take its layout as checked
 channel_run = "build/signoff/bnd_channel"
+# the folder of the top's final database and GDS
+top_final = "build/flow/erdenet_bnd"
 
 [files]
 synth = "build/flow/erdenet_bnd/synth.v"
-odb = "build/flow/erdenet_bnd/final.odb"
-gds = "build/flow/erdenet_bnd/final.gds"
+odb = "$top_final/final.odb"
+gds = "$top_final/final.gds"
 
 [[mode]]
 name = "func"

@@ -25,13 +25,13 @@ partition's timing view and the SRAM's typical view and are estimates.
 | first beat after its tag is expected | at most 7 cycles | 7 cycles (unit simulation of the top) | 59e2d95 |
 | single-beat packets back to back | no idle cycle | 0 idle cycles | bench `backpressure`, 00d6b5e |
 | coverage, both levels | 90% of lines and branches | 100% and 100% (one unreachable arm excluded) | sign-off coverage, 00d6b5e |
-| partition routed WNS, `core_clk` / `rx_fclk` at SS | met | +36.5 / +150.0 ps (flat check of the routed partition) | partition second route, 14484aa |
-| partition routed hold WNS at FF, func / shift | met | +6.2 / +6.2 ps | partition second route, 14484aa |
-| partition utilization | 58% starting | 58.0% starting, 64.8% routed | partition second route, 14484aa |
-| partition size | about 20,000 cells | 21,090 routed cells (`DESC_DEPTH` 32) | partition second route, 14484aa |
+| partition routed WNS, `core_clk` / `rx_fclk` at SS | met | +34.1 / +159.7 ps (flat check of the routed partition; sign-off +34.1) | partition third route, ECO 3280183 |
+| partition routed hold WNS at FF, func / shift | met | +6.5 / +9.1 ps | partition third route, ECO 3280183 |
+| partition utilization | 58% starting | 58.0% starting, 64.9% routed | partition third route, ECO 3280183 |
+| partition size | about 20,000 cells | 21,145 routed cells (`DESC_DEPTH` 32) | partition third route, ECO 3280183 |
 | SLVT share | at most 28% | partition 2.6%, top 13.3% of cells, 10.1% of area (routed) | partition second route; top route to GDS |
-| `core_clk` skew and insertion inside the partition | at most 100 ps and 595 ps (whole hierarchy) | 32.3 ps, 117.8 to 226.5 ps at SS | partition second route, 14484aa |
-| `rx_fclk` insertion, capture spread, bit skew, partition alone | 350 ps, 80 ps, ±100 ps | 158.8 ps, 3.5 ps, -11.0 to +59.5 ps at SS | partition second route, 14484aa |
+| `core_clk` skew and insertion inside the partition | at most 100 ps and 595 ps (whole hierarchy) | 27.6 ps, 118.1 to 224.7 ps at SS | partition third route, ECO 3280183 |
+| `rx_fclk` insertion, capture spread, bit skew, partition alone | 350 ps, 80 ps, ±100 ps | 157.7 ps, 3.8 ps, -16.9 to +53.9 ps at SS | partition third route, ECO 3280183 |
 | ingress bit skew, placed top with the partitions | ±100 ps | +6.2 to +86.7 ps at SS (estimated wires, no top clock tree) | own ingress check on the first placement |
 | top placed WNS, `core_clk` at SS | within 5% (-47 ps) | +5.4 ps | top second placement, 00d6b5e |
 | top WNS after global route, `core_clk` at SS | met | -6.0 ps setup, -10.2 ps hold | top route to GDS, 4ec906c |
@@ -40,7 +40,7 @@ partition's timing view and the SRAM's typical view and are estimates.
 | top size | 14,000 own plus about 7,000 egress FIFO | 30,462 cells after synthesis | top second placement, 00d6b5e |
 | static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top open | partition second route |
 | scan shift through every chain | every chain flushed | partition final netlist: 4 chains; top at its first placement: all 36 chains | partition second route; scan shift run of the first placement |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (rtl, drc, lvs, equiv, gatesim, slack, power, ir, bench, coverage, mutants and the rest); electrical fails on 6 pins over the slew limit at SS (372 ps against 320 ps); figures in runs/signoff.csv | partition third route, 97a11a0 |
+| sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv | partition third route, ECO 3280183, sign-off at 47e4e9c |
 | sign-off, top | SIGNOFF PASS | in parts, without drc: lock, design, size, bench, coverage, mutants and placement pass; lvs fails (1,576 untapped n-wells); equiv, rtl, structure, crossings, gatesim, power and ir stop on the netlist's names | top route to GDS, 4ec906c |
 
 ## What is closed and what is open
