@@ -184,6 +184,12 @@ proc check::load {{ideal_budgets 0}} {
   cd $root
   trace add execution source leave check::keep_arrivals
   uplevel #0 [list source $sdc]
+  # the partitions' own clock crossings, under the top's clock names
+  if {$level eq "erdenet_bnd" && $mode eq "func" && !([info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "")} {
+    set flat $root/constraints/erdenet_bnd.func.flat.sdc
+    if {![file isfile $flat]} { error "constraints $flat are missing" }
+    uplevel #0 [list source $flat]
+  }
   trace remove execution source leave check::keep_arrivals
   array unset ::check::kept
   cd $here

@@ -64,6 +64,18 @@ ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]",
 stage = "layout"
 reason = "the flow stitches the top's own chains 32 to 35 after placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top chain passes between clock domains"
+
+# bit 17 of the field group is keep bit 0, which is 1 on every beat (beat_keep[0] is ~beat_last or a compare that is
+# always true), so synthesis ties it and removes that bit's register in each of the six storage entries
+[[retimed]]
+registers = ["u_egress.g_group?8?.entry?17?", "u_egress.g_group?8?.entry?98?", "u_egress.g_group?8?.entry?179?",
+             "u_egress.g_group?8?.entry?260?", "u_egress.g_group?8?.entry?341?", "u_egress.g_group?8?.entry?422?"]
+reason = "synthesis removes the field group's keep bit 0 registers, whose input is constant 1"
+
 # coverage
 [[coverage.exclude]]
 module = "bnd_ring_node"
