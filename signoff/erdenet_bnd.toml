@@ -41,6 +41,14 @@ lib = { slow = "$channel/bnd_channel_slow.lib", typical = "$channel/bnd_channel_
 gds = "build/flow/bnd_channel/results/asap7/bnd_channel/base/6_final.gds"
 report = "$channel_run/report.json"
 
+# the partitions' reset pins come first, so that the top's own synchronizers stay under the reset entry below
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "rx_rst_n*"]
+to = ["u_chan*.core_rst_n", "u_chan*.ring_rst_n", "u_chan*.rx_rst_n"]
+modes = ["func"]
+reason = "each partition releases its resets through its own bnd_reset_sync chains, which the partition's own run judges as reset crossings"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
