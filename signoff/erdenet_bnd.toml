@@ -80,8 +80,8 @@ reason = "lockup latches where a top chain passes between clock domains"
 # bit 17 of the field group is keep bit 0, which is 1 on every beat (beat_keep[0] is ~beat_last or a compare that is
 # always true), so synthesis ties it and removes that bit's register in each of the six storage entries
 [[retimed]]
-registers = ["u_egress.g_group?8?.entry?17?", "u_egress.g_group?8?.entry?98?", "u_egress.g_group?8?.entry?179?",
-             "u_egress.g_group?8?.entry?260?", "u_egress.g_group?8?.entry?341?", "u_egress.g_group?8?.entry?422?"]
+registers = ["u_egress.g_group[8].entry[17]", "u_egress.g_group[8].entry[98]", "u_egress.g_group[8].entry[179]",
+             "u_egress.g_group[8].entry[260]", "u_egress.g_group[8].entry[341]", "u_egress.g_group[8].entry[422]"]
 reason = "synthesis removes the field group's keep bit 0 registers, whose input is constant 1"
 
 # coverage
