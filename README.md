@@ -5,12 +5,15 @@ Erdenet-BND is the packet bonding reassembler of a 400G bonding chip. It receive
 256 x 256 SRAMs, and sends the packets in sequence-tag order on one 512-bit AXI4-Stream egress. It is built in ASAP7 at
 1,062.5 MHz as eight hardened channel partitions (`bnd_channel`) under one top (`erdenet_bnd`).
 
-<img src="runs/pictures/bnd_channel-routed-3.png" width="130" alt="routed channel partition"> <img src="runs/pictures/erdenet_bnd-routed.png" width="560" alt="routed top">
+<img src="runs/pictures/bnd_channel-routed-3.png" width="130" alt="routed channel partition"> <img src="runs/pictures/erdenet_bnd-routed-2.png" width="560" alt="routed top">
 
-The pictures are the routed channel partition (46.9 x 117.2 um) and the routed top (680.1 x 309.1 um) with its wiring and
-supply straps. The design is **not signed off**. The partition's third route passes every sign-off check but the slew
-limit at 6 pins. The top is routed to GDS without its ECO; its sign-off run, in parts and without drc, stops on the
-names of its hand-built clock nets and on untapped wells.
+The pictures are the routed channel partition (46.9 x 117.2 um) and the routed top of its second route (680.1 x 309.1
+um) with its wiring and supply straps. The design is **not signed off**. The channel partition is: its third route,
+after an ECO that repaired the slew of the nets that case analysis holds constant, gives **SIGNOFF PASS** (commit
+47e4e9c). The top is routed with 0 router markers on that partition's views; its ECO's detailed route was killed for
+memory, so the flow has no final database of the second route, and sign-off has read only its filled routed database,
+in part and without drc. There the whole hierarchy's `core_clk` skew is 123.1 ps at SS against the specification's
+100 ps.
 The RTL of both levels is frozen at commit 00d6b5e.
 
 ## Targets and results
@@ -29,48 +32,55 @@ partition's timing view and the SRAM's typical view and are estimates.
 | partition routed hold WNS at FF, func / shift | met | +6.5 / +9.1 ps | partition third route, ECO 3280183 |
 | partition utilization | 58% starting | 58.0% starting, 64.9% routed | partition third route, ECO 3280183 |
 | partition size | about 20,000 cells | 21,145 routed cells (`DESC_DEPTH` 32) | partition third route, ECO 3280183 |
-| SLVT share | at most 28% | partition 2.6%, top 13.3% of cells, 10.1% of area (routed) | partition second route; top route to GDS |
+| SLVT share | at most 28% | partition 3.0% of cells, 2.2% of area; top 12.7% of cells, 9.7% of area (routed) | partition third route, ECO 3280183; top second route, 802194a |
 | `core_clk` skew and insertion inside the partition | at most 100 ps and 595 ps (whole hierarchy) | 27.6 ps, 118.1 to 224.7 ps at SS | partition third route, ECO 3280183 |
 | `rx_fclk` insertion, capture spread, bit skew, partition alone | 350 ps, 80 ps, ±100 ps | 157.7 ps, 3.8 ps, -16.9 to +53.9 ps at SS | partition third route, ECO 3280183 |
-| ingress bit skew, placed top with the partitions | ±100 ps | +6.2 to +86.7 ps at SS (estimated wires, no top clock tree) | own ingress check on the first placement |
-| top placed WNS, `core_clk` at SS | within 5% (-47 ps) | +5.4 ps | top second placement, 00d6b5e |
-| top WNS after global route, `core_clk` at SS | met | -6.0 ps setup, -10.2 ps hold | top route to GDS, 4ec906c |
-| top routed timing, extracted | met | +2.6 ps setup, -9.3 ps hold in func, -67.8 ps hold in shift (FF); the SPEF lacks the clock trunk's wires, so these are not sign-off figures | top route to GDS, 4ec906c |
-| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 70.4 ps and 461.2 to 531.6 ps at SS, 58.6 ps at FF (estimate after global route, the partitions' insertion from their views); not yet read on the routed top | top route to GDS, 4ec906c |
-| top size | 14,000 own plus about 7,000 egress FIFO | 30,462 cells after synthesis | top second placement, 00d6b5e |
-| static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top open | partition second route |
-| scan shift through every chain | every chain flushed | partition final netlist: 4 chains; top at its first placement: all 36 chains | partition second route; scan shift run of the first placement |
+| ingress bit skew and capture spread, routed top with the partitions | ±100 ps, 80 ps | +5.5 to +75.5 ps at SS, -14.3 to +25.1 ps at FF, spread 3.8 ps, all eight channels | own ingress check, top second route without ECO, 802194a |
+| top placed WNS, `core_clk` at SS | within 5% (-47 ps) | +32.6 ps (worst path +19.7 ps at the ingress ports) | top second route, placement, 802194a |
+| top WNS after global route, `core_clk` at SS | met | +1.6 ps setup, -2.4 ps hold (the stage's repair; its status session, routed again, reads -21.3 and -23.5 ps) | top second route, 802194a |
+| top routed timing, flat over the hierarchy | met | SS func: setup -49.9 ps (`m_axis_tready` to `u_egress.consumed`), hold +27.0 ps on `core_clk` and -15.5 ps on `ring_clk`; shift hold -35.9 ps at SS, -22.1 ps at FF (ingress ports); read without the ECO, whose own reading repaired func to +0.6 ps setup and +1.0 ps hold before its route was killed | own flat check, top second route without ECO, 802194a and 6d64aaa |
+| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | **123.1 ps** and 593.0 ps at SS (fails), 83.5 ps and 390.5 ps at FF | own clock check, top second route without ECO, 802194a |
+| top size | 14,000 own plus about 7,000 egress FIFO | 44,443 cells routed (30,462 after synthesis in the first pass) | top second route, 802194a |
+| static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top open | partition third route, ECO 3280183 |
+| scan shift through every chain | every chain flushed | partition final netlist: 4 chains; routed top with the partitions: all 36 chains | partition third route; top second route without ECO |
 | sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv | partition third route, ECO 3280183, sign-off at 47e4e9c |
-| sign-off, top | SIGNOFF PASS | in parts, without drc: lock, design, size, bench, coverage, mutants and placement pass; lvs fails (1,576 untapped n-wells); equiv, rtl, structure, crossings, gatesim, power and ir stop on the netlist's names | top route to GDS, 4ec906c |
+| sign-off, top | SIGNOFF PASS | not run as a whole; on the filled routed database without ECO, without drc: equiv, placement, gatesim and grid pass; structure, rtl and crossings failed on three configuration gaps, now listed (run record Top second route) | top second route, 802194a |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the Murphi models of the merge; the RTL of both levels,
 frozen; the self-checking bench with its twelve runs, scan mode included; mutants and coverage at both levels; the
-four-state reset check; the constraints of both levels in both modes; the partition from synthesis to GDS with its
-hand-off views (`make handoff-bnd_channel`), its register correspondence with the RTL and every sign-off check but the
-slew limit closed on its third route (the hand-off views come from its second route); the top's placement with positive slack; the top's clock tree within the
-specification's skew and insertion after global route (estimate); the top's detailed route with no marker; the
-project's own checks (scan shift simulation, flat timing, whole-hierarchy clock tree, ingress report, threshold mix and
-utilization, floorplan and scan targets), each seen to fail on a bad input.
+four-state reset check; the constraints of both levels in both modes; the channel partition from synthesis to GDS with
+SIGNOFF PASS on its third route and ECO, and its hand-off views (`make handoff-bnd_channel`); the top's placement with
+positive slack, its detailed route with no marker, and its netlist's names, so that Yosys, Verilator and the SPEF
+reader take the routed top whole; the ingress report, SLVT share, utilization, well taps and scan shift through all 36
+chains on the routed top; the project's own checks (scan shift simulation, flat timing, whole-hierarchy clock tree,
+ingress report, threshold mix and utilization, well taps, floorplan and scan targets), each seen to fail on a bad input.
 
-Open, and listed in `signoff/pending`: the partition's 6 pins over the slew limit at SS; the top's hand-built clock nets share their buffers' names, which stops every
-netlist-based check of the routed top and drops the trunk's parasitics (renamed in the flow, not yet run); its rows
-between the partitions have no well taps; its ECO, whose detailed route was stopped, so the routed top keeps a func hold
-miss at `u_egress.consumed` and shift hold misses at the ring node; drc, timing and the hand-off views of the routed top
-(`make handoff-erdenet_bnd` is written but not run); the own checks of the whole
-hierarchy; `make signoff` from a clean checkout. The top's own cell count (30,462 after synthesis) exceeds the plan's
-21,000, mainly because the read tree is fully registered in 64-bit slices and the egress FIFO holds 8 x 593 bits. The
-locked limits set the size check at 40,000 and 28,000 cells, twice the requirements' plan (pending row size_plan).
+Open, and listed in `signoff/pending`: the whole hierarchy's `core_clk` skew at SS (123.1 ps against 100 ps, with
+insertion at 593.0 ps against 595 ps); the top's ECO, whose detailed route was killed for memory, so the flow has no
+final database of the top's second route; the flat misses that the ECO's own reading repaired (func setup -49.9 ps at
+`u_egress.consumed`, `ring_clk` hold -15.5 ps) and the shift hold at the ingress ports (-35.9 ps at SS); the top's
+sign-off as a whole run, with drc; the three configuration gaps that its partial run found (lockup latch, removed
+keep-bit registers, the partitions' reset pins), listed but not yet run again; the top's hand-off views (`make
+handoff-erdenet_bnd` is written but not run); `make signoff` from a clean checkout. The sign-off command's well check
+at the top takes its taps from the top's database alone and so counts the partitions' n-wells as untapped (pending row
+with the reason `tool:`); the own check `scripts/well_taps.py`, which reads the taps of every level from the merged
+GDS, stands in and passes. The top's own cell count (44,443 routed) exceeds the plan's 21,000, mainly because the read
+tree is fully registered in 64-bit slices and the egress FIFO holds 8 x 593 bits. The locked limits set the size check
+at 40,000 and 28,000 cells, twice the requirements' plan (pending row size_plan).
 
 Weaknesses known: the scan chains are not balanced (the partition's rx chain is 653 flops against 1,374 to 1,458); the
 top instantiates its eight partitions and SRAM pairs written out by name, which the duplicates report shows as
 repetition, as are the ECO scripts of the two levels; the shift simulation finds a reordered chain only when its length
 or inversion changes; the partition ECO repairs only misses, so the 4 to 6 ps that flat timing takes from hold inside a
-block are left to the flat check; the top's detailed route and each ECO route take 100 and 40 minutes or more, since the
-top's die is 680 x 309 um with 7.5% of its free core in standard cells; fill puts 3.56 million single and half-site
-fillers into it, which slows every check of the layout (placement alone 17 minutes); the top's synthesis keeps its ring
-node's state register binary as the partition's does, which has not yet run through the top's flow.
+block are left to the flat check; a detailed route of the top passes over the whole die, 117 minutes at 12 threads for
+the route and as long for each ECO, whose first pass needs over 22 GB, so it must run alone; the tree stage balances
+branch means and leaves the registers of the cloned read-tree gates up to 43 ps after its target; fill puts 3.56
+million single and half-site fillers into the top, which slows every check of its layout; the status line of each top
+stage times the flow's written SDC and routes global routing again, and disagrees with the stage's own repair by up to
+23 ps; the top's back end ran on the partition's views before its last ECO, which differ by under 1 ps; the well-tap
+check finds a tap by its cell name and checks neither distance nor the tap's own layers.
 
 ## Using it
 
@@ -87,7 +97,7 @@ needs the Debian package `rumur`.
 | `make handoff-bnd_channel` | the partition's GDS, LEF, Liberty, netlist, SPEF and SDCs in `build/handoff` |
 | `make place-erdenet_bnd`, `make final-erdenet_bnd` | the top on the partition's abstract, through placement or to GDS |
 | `make scan-shift-bnd_channel`, `make scan-shift-erdenet_bnd` | the scan shift simulation of each level |
-| `make -k own-checks-bnd_channel`, `make -k own-checks-erdenet_bnd` | flat timing, clock trees, ingress and cell mix; `make own-checks-fail` runs them on bad inputs |
+| `make -k own-checks-bnd_channel`, `make -k own-checks-erdenet_bnd` | flat timing, clock trees, ingress, cell mix and well taps; `make own-checks-fail` runs them on bad inputs |
 | `make model` | the Murphi models |
 | `bash tests/run_bench.sh` | the bench outside sign-off |
 
