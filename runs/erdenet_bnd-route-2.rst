@@ -11,6 +11,11 @@ record Partition third route to GDS, section ECO on the constant nets). Timing i
 specification's uncertainty and derates. Figures that rest on a timing view or on the SRAM's typical view are
 estimates.
 
+.. image:: pictures/erdenet_bnd-routed-2.png
+   :width: 700
+
+The picture is the filled routed database's DEF drawn by ``flow/common/layout_image.py`` at 1,400 x 640 pixels.
+
 Stage figures
 -------------
 
@@ -99,8 +104,12 @@ The project's own checks (``make -k own-checks-erdenet_bnd`` on it) read:
      - data-to-clock +5.5 to +75.5 ps at SS, -14.3 to +25.1 ps at FF, capture-clock spread 3.8 ps, all eight
        channels pass
    * - flat timing, func, SS
-     - setup -49.9 ps (``m_axis_tready`` to ``u_egress.consumed``); hold failed on the partitions' clock crossings
-       (down to -402 ps), which the top's SDC does not name (see below)
+     - setup -49.9 ps, TNS -2,187.3 ps on 98 endpoints (``m_axis_tready`` to ``u_egress.consumed``); hold
+       ``core_clk`` +27.0 ps, ``ring_clk`` -15.5 ps (``ring_in_data[15]`` to ``u_ring_node.held_data[15]``); a first
+       reading failed hold on the partitions' clock crossings (down to -402 ps), which the top's SDC does not name
+       (see below)
+   * - flat timing, func, FF
+     - setup +83.8 ps; hold ``core_clk`` -7.1 ps (TNS -270.9 ps, scan inputs of the read tree), ``ring_clk`` -18.4 ps
    * - flat timing, shift
      - setup passes; hold -35.9 ps at SS and -22.1 ps at FF from ``rx_data5[55]`` to the partition's capture register
    * - SLVT share and utilization
@@ -134,3 +143,24 @@ run. Its first results:
      - fail: the reset ports reach the partitions' reset pins, which are no flip-flops; the partitions' reset pins are
        now named in a crossing entry of their own, since each partition synchronizes its resets itself
 
+
+ECO
+---
+
+The ECO stage (``make eco-erdenet_bnd`` at 10 threads, flow of commit 6ef380a) extracted the routed database and
+repaired shift first, without routing, then func on the same parasitics, so that one detailed route takes both
+rounds' changes:
+
+* shift read -7.1 ps of hold (359 endpoints under the floor of 6 ps and the margin of 10 ps) and inserted 9 hold
+  buffers; 14,659 nets were left to route again, 13,959 of them beside the changed cells.
+* func read -103.2 ps of setup and -12.7 ps of hold, the setup mostly at ``u_egress.consumed`` behind the shift
+  round's new buffers. With ``scan_mode`` and ``scan_en`` free, repair_design found 194 slew violations and inserted
+  261 buffers on 187 nets; repair_timing brought setup to +0.6 ps (98 endpoints, 12 resized cells and one clone) and
+  hold to +1.0 ps, and the fallback put one delay cell at an endpoint that it left. 6,652 more nets were left to
+  route, 21,228 in all.
+
+The detailed route was killed by the kernel for memory in its first pass (22.5 GB), while the sign-off run and the
+flat checks of the routed database ran beside it, and there was not time to run it again in the same session. The
+flow therefore has no ECO result and no final database of this pass, and the figures above stand without the ECO.
+The number of nets beside changed cells that each round routes again is far larger than the changes call for
+(13,959 for 9 buffers), which the next pass examines.
