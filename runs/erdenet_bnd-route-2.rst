@@ -142,6 +142,13 @@ run. Its first results:
    * - crossings
      - fail: the reset ports reach the partitions' reset pins, which are no flip-flops; the partitions' reset pins are
        now named in a crossing entry of their own, since each partition synchronizes its resets itself
+   * - grid
+     - pass
+
+``signoff run ... --only structure,rtl,crossings`` on the same database with the configuration that lists the three
+gaps (commit b6d0db1) passed all three: structure 7 of 7, crossings 6 of 6 and rtl 7 of 7, in which 5 of
+39,804 compare points rest on 20,000 random cycles (the two pair registers of keep bit 0, ``u_merge.late_pending``
+and two more).
 
 
 ECO
