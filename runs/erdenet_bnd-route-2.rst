@@ -158,8 +158,9 @@ The ECO stage (``make eco-erdenet_bnd`` at 10 threads, flow of commit 6ef380a) e
 repaired shift first, without routing, then func on the same parasitics, so that one detailed route takes both
 rounds' changes:
 
-* shift read -7.1 ps of hold (359 endpoints under the floor of 6 ps and the margin of 10 ps) and inserted 9 hold
-  buffers; 14,659 nets were left to route again, 13,959 of them beside the changed cells.
+* shift read -7.1 ps of hold (359 endpoints under the floor of 6 ps and the margin of 10 ps) and inserted 349 hold
+  buffers (HB4xp67; the repair's summary line says 9, a comparison of the two databases' instances counts 349 new
+  cells and none moved or resized); 14,659 nets were left to route again, 13,959 of them beside the changed cells.
 * func read -103.2 ps of setup and -12.7 ps of hold, the setup mostly at ``u_egress.consumed`` behind the shift
   round's new buffers. With ``scan_mode`` and ``scan_en`` free, repair_design found 194 slew violations and inserted
   261 buffers on 187 nets; repair_timing brought setup to +0.6 ps (98 endpoints, 12 resized cells and one clone) and
@@ -169,5 +170,5 @@ rounds' changes:
 The detailed route was killed by the kernel for memory in its first pass (22.5 GB), while the sign-off run and the
 flat checks of the routed database ran beside it, and there was not time to run it again in the same session. The
 flow therefore has no ECO result and no final database of this pass, and the figures above stand without the ECO.
-The number of nets beside changed cells that each round routes again is far larger than the changes call for
-(13,959 for 9 buffers), which the next pass examines.
+Routing again every net within 2 um of each of the 610 new cells put 21,228 nets, nearly half of the top's, back to
+the router; a narrower rule (only the pins that lose their access) would leave the router far less to do.
