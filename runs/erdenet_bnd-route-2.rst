@@ -170,5 +170,6 @@ rounds' changes:
 The detailed route was killed by the kernel for memory in its first pass (22.5 GB), while the sign-off run and the
 flat checks of the routed database ran beside it, and there was not time to run it again in the same session. The
 flow therefore has no ECO result and no final database of this pass, and the figures above stand without the ECO.
-Routing again every net within 2 um of each of some 610 new cells (349 hold buffers, 261 slew buffers, a clone and a delay cell) put 21,228 nets, nearly half of the top's, back to
-the router; a narrower rule (only the pins that lose their access) would leave the router far less to do.
+Routing again every net within 2 um of each of some 610 new cells (349 hold buffers, 261 slew buffers, a clone and a
+delay cell) put 21,228 nets, nearly half of the top's, back to the router; a narrower rule (only the pins that lose
+their access) would leave the router far less to do.
