@@ -128,6 +128,17 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - 0 router markers
      - 46.9% with macros, 44,017 cells
      - Top route to GDS
+   * - second route
+     - top
+     - 802194a, ECO 6ef380a
+     - routed (ECO's route killed for memory), filled copy read by sign-off without drc
+     - -49.9 (flat, without ECO)
+     - -2,187.3
+     - +27.0 SS, -7.1 FF on ``core_clk``; -18.4 on ``ring_clk`` (flat, without ECO)
+     - 0 (global route)
+     - 0 router markers; drc not run
+     - 96,847 um2 with macros, 47.0%, 44,443 cells
+     - Top second route
    * - mutants
      - both
      - 5ce3537
