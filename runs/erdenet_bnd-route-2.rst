@@ -118,8 +118,9 @@ The project's own checks (``make -k own-checks-erdenet_bnd`` on it) read:
      - see below
 
 The whole hierarchy's skew is the spread of the registers' clock midpoints. Its latest register,
-``u_chan5/u_packer.g_word[0].staged_word[8]``, is a partition's. The own clock check of the partition alone reads that
-register's late arrival 224.7 ps after the partition's pin at SS, while the flow's clock report of the partition,
+``u_chan5/u_packer.g_word[0].staged_word[8]``, is a partition's. The own clock check of the partition alone reads the
+latest register of that word, ``u_packer.g_word[0].staged_word[2]``, 224.7 ps after the pin at SS (late arrival),
+while the flow's clock report of the partition,
 whose figures the top's tree takes as the partition's insertion (``PARTITION_CORE_INSERTION``, 135.3 to 161.7 ps),
 reads at most 161.7 ps. The top balances its drops to the partitions against the smaller figure, which accounts for
 much of the 123.1 ps; the two measurements have not yet been reconciled.
