@@ -150,8 +150,12 @@ run. Its first results:
    * - crossings
      - fail: the reset ports reach the partitions' reset pins, which are no flip-flops; the partitions' reset pins are
        now named in a crossing entry of their own, since each partition synchronizes its resets itself
-   * - grid
-     - pass
+   * - grid, macros, power
+     - pass (power 12 of 12 items; each partition counts with the 8.439 mW of its own run)
+   * - lvs
+     - open: opens, shorts, ports, the GDS's wires and cells and the device layers pass; wells finds the same 1,576
+       n-wells with no tap, all inside the partitions, and is covered by its pending row (reason ``tool:``); the own
+       check ``scripts/well_taps.py`` on the same GDS passes with 6,584 n-wells
 
 ``signoff run ... --only structure,rtl,crossings`` on the same database with the configuration that lists the three
 gaps (commit b6d0db1) passed all three: structure 7 of 7, crossings 6 of 6 and rtl 7 of 7, in which 5 of
