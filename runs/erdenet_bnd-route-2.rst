@@ -157,6 +157,20 @@ run. Its first results:
        n-wells with no tap, all inside the partitions, and is covered by its pending row (reason ``tool:``); the own
        check ``scripts/well_taps.py`` on the same GDS passes with 6,584 n-wells
 
+   * - parasitics, corners
+     - pass
+   * - slack (the partitions timed by their views)
+     - fail: setup -11.1 ps at SS in func (12 of 27,928 endpoints, ``u_merge.expected[4]`` to
+       ``g_head[7].u_queue.head[3]``); hold -12.8 ps at FF in func (31 endpoints, ``ring_in_data[15]`` to
+       ``u_ring_node.held_data[15]``) and -8.2 ps at FF in shift (28 endpoints, ``m_axis_tready`` to the egress
+       selects); 37 of 42 items pass
+   * - electrical
+     - fail: slew on 41 pins at SS, worst 1.957 ns at the clock roots' scan gates (``core_clk_scan_gate/B``,
+       ``ring_clk_scan_gate/B``) on the ``scan_mode`` net, then the ``scan_en`` buffers' inputs; both nets are held
+       constant in func, which is why the flow's repair passed over them and why the ECO now frees them for its repair
+   * - ir, clocks, sdc, constrained, exceptions, levels, drc
+     - not finished or not run when the session's records were written
+
 ``signoff run ... --only structure,rtl,crossings`` on the same database with the configuration that lists the three
 gaps (commit b6d0db1) passed all three: structure 7 of 7, crossings 6 of 6 and rtl 7 of 7, in which 5 of
 39,804 compare points rest on 20,000 random cycles (the two pair registers of keep bit 0, ``u_merge.late_pending``

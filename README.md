@@ -44,7 +44,7 @@ partition's timing view and the SRAM's typical view and are estimates.
 | static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top open | partition third route, ECO 3280183 |
 | scan shift through every chain | every chain flushed | partition final netlist: 4 chains; routed top with the partitions: all 36 chains | partition third route; top second route without ECO |
 | sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv | partition third route, ECO 3280183, sign-off at 47e4e9c |
-| sign-off, top | SIGNOFF PASS | not run as a whole; on the filled routed database without ECO, without drc: equiv, placement, gatesim, grid, macros and power pass, lvs passes but for its wells item (pending, reason `tool:`); structure, rtl and crossings failed on three configuration gaps and pass once they are listed (run record Top second route) | top second route, 802194a |
+| sign-off, top | SIGNOFF PASS | not run as a whole; on the filled routed database without ECO, without drc: equiv, placement, gatesim, grid, macros and power pass, lvs passes but for its wells item (pending, reason `tool:`); slack misses by 11.1 ps (setup, SS) and 12.8 ps (hold, FF), and electrical finds 41 pins over the slew limit on the constant `scan_mode` and `scan_en` nets; structure, rtl and crossings failed on three configuration gaps and pass once they are listed (run record Top second route) | top second route, 802194a |
 
 ## What is closed and what is open
 
