@@ -60,7 +60,7 @@ ingress report, threshold mix and utilization, well taps, floorplan and scan tar
 Open, and listed in `signoff/pending`: the whole hierarchy's `core_clk` skew at SS (123.1 ps against 100 ps, with
 insertion at 593.0 ps against 595 ps); the top's ECO, whose detailed route was killed for memory, so the flow has no
 final database of the top's second route; the flat misses that the ECO's own reading repaired (func setup -49.9 ps at
-`u_egress.consumed`, `ring_clk` hold -15.5 ps) and the shift hold at the ingress ports (-35.9 ps at SS); the top's
+`u_egress.consumed`, `ring_clk` hold -15.5 ps) and the shift hold at the ingress ports (-35.9 ps at SS); the slew of the constant `scan_mode` and `scan_en` nets at the top (up to 1.957 ns at SS), which the ECO's repair now reaches; the top's
 sign-off as a whole run, with drc; the top's hand-off views (`make
 handoff-erdenet_bnd` is written but not run); `make signoff` from a clean checkout. The sign-off command's well check
 at the top takes its taps from the top's database alone and so counts the partitions' n-wells as untapped (pending row
