@@ -297,7 +297,8 @@ signoff:
 	$(MAKE) -k --no-print-directory signoff-steps
 
 signoff-steps: signoff-run-bnd_channel handoff-bnd_channel scan-shift-bnd_channel own-checks-bnd_channel \
-  signoff-run-erdenet_bnd scan-shift-erdenet_bnd own-checks-erdenet_bnd check-bnd_channel check-erdenet_bnd
+  signoff-run-erdenet_bnd handoff-erdenet_bnd scan-shift-erdenet_bnd own-checks-erdenet_bnd check-bnd_channel \
+  check-erdenet_bnd
 
 # the partition's run goes where the top's configuration looks for it (channel_run)
 signoff-run-bnd_channel: $(CHANNEL_KEYS)/abstract.done

@@ -355,7 +355,9 @@ ports.
 
 ``core_clk`` enters at the middle of the north edge and runs along the north strip, with drops to the SRAM row and to each
 partition's ``core_clk`` pin. The top's tree takes the partition's insertion from its timing view and is balanced against
-it. SRAM clock pins join the tree after the register tree is built. The top's registers fall into sixteen regions, north
+it. On the routed top, the ECO's clock round takes delay buffers out of the chain ahead of the partitions' trunk where
+flat timing finds the partitions' registers later than the top's, and as many out of the ``ring_clk`` and ``scan_clk``
+trunks as keep the partitions' three clock pins on one edge in ``shift``. SRAM clock pins join the tree after the register tree is built. The top's registers fall into sixteen regions, north
 and south of the SRAM row in each SRAM pair's column, and each region has one tap for its clock gates and one for its
 ungated registers. A clock gate whose registers stand on both sides of the SRAM row is cloned, so that each side's
 registers hang on a gate of their own region. Delay buffers bring every tap and gated branch to the latest branch's mean

@@ -111,7 +111,7 @@ The project's own checks (``make -k own-checks-erdenet_bnd`` on it) read:
    * - flat timing, func, FF
      - setup +83.8 ps; hold ``core_clk`` -7.1 ps (TNS -270.9 ps, scan inputs of the read tree), ``ring_clk`` -18.4 ps
    * - flat timing, shift
-     - setup passes; hold -35.9 ps at SS and -22.1 ps at FF from ``rx_data5[55]`` to the partition's capture register
+     - setup passes; hold -22.1 ps at SS and -35.9 ps at FF from ``rx_data5[55]`` to the partition's capture register
    * - SLVT share and utilization
      - 12.7% of 44,419 cells and 9.7% of their area SLVT; 7.5% of the core outside the macros
    * - well taps (``scripts/well_taps.py``)

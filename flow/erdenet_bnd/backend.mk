@@ -93,7 +93,8 @@ $(TOP_BE_KEYS)/route.done: $(TOP_BE_KEYS)/route.key $(TOP_BE_KEYS)/grt.done $(ca
 	  rm -f $(TOP_BE_RESULTS)/5_2_* $(TOP_BE_RESULTS)/5_3_* $(TOP_BE_RESULTS)/6_* && $(TOP_BE_ORFS) do-5_2_route && \
 	  $(call TOP_BE_STATUS,route,5_2_route.odb,5_1_grt.sdc,extraction,5_2_route.log))
 
-# The ECO reads the routed database and its extracted parasitics, repairs shift's hold, then func at both corners on
+# The ECO reads the routed database and its extracted parasitics, moves the partitions' core_clk pins (clock round),
+# repairs shift's hold, then func at both corners on
 # the same parasitics, and routes what both rounds changed in one detailed route: a detailed route on the routed top
 # passes over the whole die and took as long as its first route (43 minutes for the first pass at 8 threads). A round
 # with nothing to repair copies its database.
@@ -104,13 +105,15 @@ TOP_BE_ECO = ECO_MODE=$(1) ECO_IN=$(2).odb ECO_OUT=$(3).odb ECO_SPEF=$(abspath $
   ECO_ROUTE=$(5) $(call TOP_BE_RUN,flow/erdenet_bnd/eco.tcl,5_3_eco_$(1))
 
 $(TOP_BE_KEYS)/eco.key: $(TOP_BE_KEYS)/route.key .top-force
-	$(call top_be_key,$< flow/erdenet_bnd/eco.tcl flow/common/extract.tcl,$(call top_be_settings,eco,fill))
+	$(call top_be_key,$< flow/erdenet_bnd/eco.tcl flow/erdenet_bnd/eco_clock.tcl flow/common/extract.tcl,$(call top_be_settings,eco,fill))
 
 $(TOP_BE_KEYS)/eco.done: $(TOP_BE_KEYS)/eco.key $(TOP_BE_KEYS)/route.done $(call top_be_redo_if_missing,5_3_eco.odb)
 	$(call top_be_stage,$(TOP_BE_RESULTS)/5_3_eco.odb,\
 	  rm -f $(TOP_BE_RESULTS)/5_3_* $(TOP_BE_RESULTS)/6_* && \
 	  $(call TOP_BE_EXTRACT,5_2_route) && \
-	  $(call TOP_BE_ECO,shift,5_2_route,5_3_eco_shift,5_2_route,0) && \
+	  ECO_IN=5_2_route.odb ECO_OUT=5_3_eco_clock.odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/5_2_route.spef \
+	  $(call TOP_BE_RUN,flow/erdenet_bnd/eco_clock.tcl,5_3_eco_clock) && \
+	  $(call TOP_BE_ECO,shift,5_3_eco_clock,5_3_eco_shift,5_2_route,0) && \
 	  $(call TOP_BE_ECO,func,5_3_eco_shift,5_3_eco,5_2_route,1) && \
 	  cp $(TOP_BE_RESULTS)/5_1_grt.sdc $(TOP_BE_RESULTS)/5_3_eco.sdc && \
 	  $(call TOP_BE_STATUS,eco,5_3_eco.odb,5_3_eco.sdc,extraction,5_3_eco_shift.log 5_3_eco_func.log))
