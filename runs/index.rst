@@ -139,6 +139,17 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - 0 router markers; drc not run
      - 96,847 um2 with macros, 47.0%, 44,443 cells
      - Top second route
+   * - ECO and final database
+     - top
+     - fafc122
+     - ECO (clock, shift and func rounds), routed, filled, GDS, sign-off run
+     - -81.6 (flat)
+     - -528.6
+     - +18.1 SS, -9.4 FF on ``core_clk``; -65.2 SS on ``ring_clk`` (flat)
+     - 0 (global route)
+     - 0 router markers
+     - 97,089 um2 with macros, 47.1%, 46,912 cells
+     - Top ECO and final database
    * - mutants
      - both
      - 5ce3537

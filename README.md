@@ -5,15 +5,15 @@ Erdenet-BND is the packet bonding reassembler of a 400G bonding chip. It receive
 256 x 256 SRAMs, and sends the packets in sequence-tag order on one 512-bit AXI4-Stream egress. It is built in ASAP7 at
 1,062.5 MHz as eight hardened channel partitions (`bnd_channel`) under one top (`erdenet_bnd`).
 
-<img src="runs/pictures/bnd_channel-routed-3.png" width="130" alt="routed channel partition"> <img src="runs/pictures/erdenet_bnd-routed-2.png" width="560" alt="routed top">
+<img src="runs/pictures/bnd_channel-routed-3.png" width="130" alt="routed channel partition"> <img src="runs/pictures/erdenet_bnd-routed-3.png" width="560" alt="routed top">
 
-The pictures are the routed channel partition (46.9 x 117.2 um) and the routed top of its second route (680.1 x 309.1
-um) with its wiring and supply straps. The design is **not signed off**. The channel partition is: its third route,
+The pictures are the routed channel partition (46.9 x 117.2 um) and the final top after its ECO (680.1 x 309.1 um)
+with its wiring and supply straps. The design is **not signed off**. The channel partition is: its third route,
 after an ECO that repaired the slew of the nets that case analysis holds constant, gives **SIGNOFF PASS** (commit
-47e4e9c). The top is routed with 0 router markers on that partition's views; its ECO's detailed route was killed for
-memory, so the flow has no final database of the second route, and sign-off has read only its filled routed database,
-in part and without drc. There the whole hierarchy's `core_clk` skew is 123.1 ps at SS against the specification's
-100 ps.
+47e4e9c). The top has a final database and GDS from its second route and ECO (flow of commit fafc122), with 0 router
+markers; the ECO's clock round brought the whole hierarchy's `core_clk` skew to 80.4 ps at SS. Flat timing still
+misses by 81.6 ps of setup and 65.2 ps of hold at SS, and the top's sign-off run (section Targets and results) has not
+passed.
 The RTL of both levels is frozen at commit 00d6b5e.
 
 ## Targets and results
@@ -32,17 +32,17 @@ partition's timing view and the SRAM's typical view and are estimates.
 | partition routed hold WNS at FF, func / shift | met | +6.5 / +9.1 ps | partition third route, ECO 3280183 |
 | partition utilization | 58% starting | 58.0% starting, 64.9% routed | partition third route, ECO 3280183 |
 | partition size | about 20,000 cells | 21,145 routed cells (`DESC_DEPTH` 32) | partition third route, ECO 3280183 |
-| SLVT share | at most 28% | partition 3.0% of cells, 2.2% of area; top 12.7% of cells, 9.7% of area (routed) | partition third route, ECO 3280183; top second route, 802194a |
+| SLVT share | at most 28% | partition 3.0% of cells, 2.2% of area; top 12.1% of 46,888 cells, 9.4% of area (final) | partition third route, ECO 3280183; top final after ECO, fafc122 |
 | `core_clk` skew and insertion inside the partition | at most 100 ps and 595 ps (whole hierarchy) | 27.6 ps, 118.1 to 224.7 ps at SS | partition third route, ECO 3280183 |
 | `rx_fclk` insertion, capture spread, bit skew, partition alone | 350 ps, 80 ps, ±100 ps | 157.7 ps, 3.8 ps, -16.9 to +53.9 ps at SS | partition third route, ECO 3280183 |
-| ingress bit skew and capture spread, routed top with the partitions | ±100 ps, 80 ps | +5.5 to +75.5 ps at SS, -14.3 to +25.1 ps at FF, spread 3.8 ps, all eight channels | own ingress check, top second route without ECO, 802194a |
+| ingress bit skew and capture spread, final top with the partitions | ±100 ps, 80 ps | +5.7 to +75.1 ps at SS, -14.3 to +25.1 ps at FF, spread 3.8 ps, all eight channels | own ingress check, top final after ECO, fafc122 |
 | top placed WNS, `core_clk` at SS | within 5% (-47 ps) | +32.6 ps (worst path +19.7 ps at the ingress ports) | top second route, placement, 802194a |
 | top WNS after global route, `core_clk` at SS | met | +1.6 ps setup, -2.4 ps hold (the stage's repair; its status session, routed again, reads -21.3 and -23.5 ps) | top second route, 802194a |
-| top routed timing, flat over the hierarchy | met | SS func: setup -49.9 ps (`m_axis_tready` to `u_egress.consumed`), hold +27.0 ps on `core_clk` and -15.5 ps on `ring_clk`; shift hold -35.9 ps at SS, -22.1 ps at FF (ingress ports); read without the ECO, whose own reading repaired func to +0.6 ps setup and +1.0 ps hold before its route was killed | own flat check, top second route without ECO, 802194a and 6d64aaa |
-| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | **123.1 ps** and 593.0 ps at SS (fails), 83.5 ps and 390.5 ps at FF | own clock check, top second route without ECO, 802194a |
-| top size | 14,000 own plus about 7,000 egress FIFO | 44,443 cells routed (30,462 after synthesis in the first pass) | top second route, 802194a |
-| static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top open | partition third route, ECO 3280183 |
-| scan shift through every chain | every chain flushed | partition final netlist: 4 chains; routed top with the partitions: all 36 chains | partition third route; top second route without ECO |
+| top final timing, flat over the hierarchy | met | SS func: **setup -81.6 ps** (21 read-tree gate enables behind the ECO's HB1xp67 wire repeaters), hold +18.1 ps on `core_clk` and **-65.2 ps** on `ring_clk` (`ring_in_data`); FF func: setup +129.6 ps, hold **-9.4 ps** `core_clk`, **-43.7 ps** `ring_clk`; shift: hold +13.2 ps at SS, **-18.8 ps** at FF (ingress ports) | own flat check, top final after ECO, fafc122 |
+| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 80.4 ps and 526.3 ps at SS, 72.4 ps and 369.6 ps at FF (123.1 ps at SS before the ECO's clock round) | own clock check, top final after ECO, fafc122 |
+| top size | 14,000 own plus about 7,000 egress FIFO | 46,912 cells after the ECO (44,443 routed, 30,462 after synthesis in the first pass) | top final after ECO, fafc122 |
+| static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top 1.68% on `VDD` in the flow's final report (its own supply points), sign-off's reading open | partition third route, ECO 3280183; top final, fafc122 |
+| scan shift through every chain | every chain flushed | partition final netlist: 4 chains; final top with the partitions: all 36 chains | partition third route; top final after ECO, fafc122 |
 | sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv | partition third route, ECO 3280183, sign-off at 47e4e9c |
 | sign-off, top | SIGNOFF PASS | not run as a whole; on the filled routed database without ECO, without drc: equiv, placement, gatesim, grid, macros and power pass, lvs passes but for its wells item (pending, reason `tool:`); slack misses by 11.1 ps (setup, SS) and 12.8 ps (hold, FF), and electrical finds 41 pins over the slew limit on the constant `scan_mode` and `scan_en` nets; structure, rtl and crossings failed on three configuration gaps and pass once they are listed (run record Top second route) | top second route, 802194a |
 
@@ -51,31 +51,37 @@ partition's timing view and the SRAM's typical view and are estimates.
 Closed: the specification, interface and review documents; the Murphi models of the merge; the RTL of both levels,
 frozen; the self-checking bench with its twelve runs, scan mode included; mutants and coverage at both levels; the
 four-state reset check; the constraints of both levels in both modes; the channel partition from synthesis to GDS with
-SIGNOFF PASS on its third route and ECO, and its hand-off views (`make handoff-bnd_channel`); the top's placement with
-positive slack, its detailed route with no marker, and its netlist's names, so that Yosys, Verilator and the SPEF
-reader take the routed top whole; the ingress report, SLVT share, utilization, well taps and scan shift through all 36
-chains on the routed top; the project's own checks (scan shift simulation, flat timing, whole-hierarchy clock tree,
-ingress report, threshold mix and utilization, well taps, floorplan and scan targets), each seen to fail on a bad input.
+SIGNOFF PASS on its third route and ECO, and its hand-off views (`make handoff-bnd_channel`); the top from synthesis to
+a final database and GDS through its ECO, with 0 router markers; the whole hierarchy's `core_clk` skew and insertion,
+the ingress report, SLVT share, utilization and scan shift through all 36 chains on the final top; the project's own
+checks (scan shift simulation, flat timing, whole-hierarchy clock tree, ingress report, threshold mix and utilization,
+well taps, floorplan and scan targets), each seen to fail on a bad input.
 
-Open, and listed in `signoff/pending`: the whole hierarchy's `core_clk` skew at SS (123.1 ps against 100 ps, with
-insertion at 593.0 ps against 595 ps); the top's ECO, whose detailed route was killed for memory, so the flow has no
-final database of the top's second route; the flat misses that the ECO's own reading repaired (func setup -49.9 ps at
-`u_egress.consumed`, `ring_clk` hold -15.5 ps) and the shift hold at the ingress ports (-35.9 ps at SS); the slew of the constant `scan_mode` and `scan_en` nets at the top (up to 1.957 ns at SS), which the ECO's repair now reaches; the top's
-sign-off as a whole run, with drc; the top's hand-off views (`make
-handoff-erdenet_bnd` is written but not run); `make signoff` from a clean checkout. The sign-off command's well check
-at the top takes its taps from the top's database alone and so counts the partitions' n-wells as untapped (pending row
-with the reason `tool:`); the own check `scripts/well_taps.py`, which reads the taps of every level from the merged
-GDS, stands in and passes. The top's own cell count (44,443 routed) exceeds the plan's 21,000, mainly because the read
-tree is fully registered in 64-bit slices and the egress FIFO holds 8 x 593 bits. The locked limits set the size check
-at 40,000 and 28,000 cells, twice the requirements' plan (pending row size_plan).
+Open, and listed in `signoff/pending`: the top's sign-off (row top_signoff, with the figures of its run on the final
+database); flat timing of the final top (setup -81.6 ps at SS at the read tree's gate enables, behind HB1xp67 cells
+that the ECO's slew repair used as wire repeaters; `ring_clk` hold -65.2 ps at `ring_in_data`, whose budget's
+reference in the flat design is a partition's ring register; `core_clk` hold -9.4 ps at FF; shift hold -18.8 ps at
+FF at the ingress ports); `make signoff` from a clean checkout. The sign-off command's well check at the top takes its
+taps from the top's database alone and so counts the partitions' n-wells as untapped (pending row with the reason
+`tool:`, run again with this version of the command with the same result); the own check `scripts/well_taps.py`,
+which reads the taps of every level from the merged GDS, stands in. The top's own cell count (46,912 after its ECO)
+exceeds the plan's 21,000, mainly because the read tree is fully registered in 64-bit slices and the egress FIFO holds
+8 x 593 bits. The locked limits set the size check at 40,000 and 28,000 cells, twice the requirements' plan (pending
+row size_plan).
 
 Weaknesses known: the scan chains are not balanced (the partition's rx chain is 653 flops against 1,374 to 1,458); the
 top instantiates its eight partitions and SRAM pairs written out by name, which the duplicates report shows as
 repetition, as are the ECO scripts of the two levels; the shift simulation finds a reordered chain only when its length
 or inversion changes; the partition ECO repairs only misses, so the 4 to 6 ps that flat timing takes from hold inside a
 block are left to the flat check; a detailed route of the top passes over the whole die, 117 minutes at 12 threads for
-the route and as long for each ECO, whose first pass needs over 22 GB, so it must run alone; the tree stage balances
-branch means and leaves the registers of the cloned read-tree gates up to 43 ps after its target; fill puts 3.56
+the route and 144 for the ECO's (28,439 nets, peak 29.5 GB), so it must run alone; the ECO routes again every net
+within 2 um of a changed cell (18,401 of the 28,439); the ECO's clock round takes out a fixed count of delay buffers
+(4), found by flat timing of this database, and the tree stage still balances the partitions' pins against a
+partition insertion (148.5 ps) below the partition's own, so a top rebuilt from its tree needs that figure and count
+measured again; the ECO judges its repairs with the old parasitics and no wires on the nets that it changes; the tree
+stage balances branch means and leaves the registers of the cloned read-tree gates up to 43 ps after its target; the
+top's ring registers come 180 ps after the partitions' in func, behind the delay buffers that align them in shift;
+fill puts 3.56
 million single and half-site fillers into the top, which slows every check of its layout; the status line of each top
 stage times the flow's written SDC and routes global routing again, and disagrees with the stage's own repair by up to
 23 ps; the top's back end ran on the partition's views before its last ECO, which differ by under 1 ps; the well-tap
