@@ -138,9 +138,21 @@ partition's final netlist and SPEF in each of its eight places):
    * - flat timing, shift
      - hold -22.1 ps at SS, -35.9 ps at FF (ingress ports)
      - hold +13.2 ps at SS, -18.8 ps at FF (336 endpoints, ingress ports)
+   * - ingress report
+     - +5.5 to +75.5 ps at SS, -14.3 to +25.1 ps at FF, spread 3.8 ps
+     - +5.7 to +75.1 ps at SS, -14.3 to +25.1 ps at FF, spread 3.8 ps, all eight channels pass
+   * - SLVT share
+     - 12.7% of cells, 9.7% of area
+     - 12.1% of 46,888 cells, 9.4% of area; 7.7% of the core outside the macros
+   * - well taps (``scripts/well_taps.py``, merged GDS)
+     - 6,584 n-wells, all tapped
+     - 6,584 n-wells, all tapped
    * - scan shift simulation, final database with the partitions' final netlist
      - 36 chains pass
      - 36 chains pass (2,996 cycles)
+
+``make handoff-erdenet_bnd`` wrote the top's GDS, LEF, netlist, SPEF, both SDCs and a Liberty view at each corner, each
+in a session of its own from the func SDC without its ``set_driving_cell``.
 
 Skew now passes at both corners: the earliest sink is a partition's register (``u_chan7/u_desc_fifo.desc_len[10]``),
 the latest the top's read tree, as the clock round aimed for. The scan pins' move also took 17 ps off the shift hold
@@ -157,6 +169,46 @@ The ``ring_clk`` hold miss at ``ring_in_data`` is a matter of reference. The por
 whose ``ring_clk`` arrival is nearest the mean (``at_mean_arrival``). In the flat design that is a partition's ring
 register (``u_chan2/u_ring_node.held_data[28]``, 491.8 ps at SS), which the clock round moved 87 ps earlier, while the
 top's own ring registers stand at 672 ps behind the ten delay buffers that the shift stage puts ahead of them to meet
-the core registers in shift. Timed on the top alone, where the reference is one of the top's own registers, the same
-path passes. The budgets of the ring ports, and whether the top's ring registers should stay 180 ps after the
-partitions' in func, are open.
+the core registers in shift. The ECO's func round, which times the top alone with the partitions as timing views, read
++1.0 ps of hold after its repair. The budgets of the ring ports, and whether the top's ring registers should stay 180
+ps after the partitions' in func, are open.
+
+Sign-off run
+------------
+
+``signoff run signoff/erdenet_bnd.toml -j 4 --record -D top_final=build/top_final_s5`` read the final database and GDS
+(``build/top_final_s5`` holds links to the flow's ``6_final.odb`` and ``6_final.gds``, which the stage then copied
+unchanged to ``final.odb`` and ``final.gds``). It had not ended when this record was written, 90 minutes in:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 110 s
+   PASS  design       14 of 14 items passed, 121 s
+   PASS  structure    7 of 7 items passed, 140 s
+   PASS  equiv        6 of 6 items passed, 280 s
+   PASS  bench        25 of 25 items passed, 373 s
+   PASS  coverage     4 of 4 items passed, 772 s
+   PASS  gatesim      24 of 24 items passed, 1244 s
+   PASS  rtl          7 of 7 items passed, 1570 s
+   PASS  crossings    6 of 6 items passed, 1578 s
+   OPEN  lvs          6 of 7 items passed, 1993 s
+   PASS  placement    4 of 4 items passed, 2613 s
+   PASS  grid         7 of 7 items passed, 3032 s
+   PASS  mutants      2 of 2 items passed, 3091 s
+
+lvs is open on its wells item alone, whose pending row (reason ``tool:``) stands; the same item also failed in a run of
+``--only lvs`` on the routed database before the ECO with this version of the command. Of the timing sessions, two had
+ended: shift at SS (setup +9.59 ns, hold +18.1 ps, 165 pins over the slew limit, worst 0.597 ns against 0.32 ns at
+``hold32071/Y``; 92 of them are the ECO's hold buffers, 36 its wire repeaters, and 4 pins over the capacitance limit)
+and func at TT (hold +1.9 ps, 11 pins over the slew limit). The ECO judged the nets that it made with the old
+parasitics and no wires, so it saw neither these slews nor the wire repeaters' delay. slack, electrical, clocks, sdc,
+constrained, exceptions, levels, macros, routing, power, ir, corners, parasitics and drc (139 of its 428 windows read)
+had not ended, and the run was stopped with the session.
+
+Next
+----
+
+The ECO is to judge each round again on its routed and extracted nets, and repeat while slew, capacitance or timing
+misses remain, with the HB delay cells kept for hold repair alone. The tree stage is to take the partition's insertion
+from its timing view, and the clock round's count is to follow from flat timing of the routed top instead of a fixed
+figure, since a top rebuilt from its tree will not have this database's offsets.

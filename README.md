@@ -44,7 +44,7 @@ partition's timing view and the SRAM's typical view and are estimates.
 | static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top 1.68% on `VDD` in the flow's final report (its own supply points), sign-off's reading open | partition third route, ECO 3280183; top final, fafc122 |
 | scan shift through every chain | every chain flushed | partition final netlist: 4 chains; final top with the partitions: all 36 chains | partition third route; top final after ECO, fafc122 |
 | sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv | partition third route, ECO 3280183, sign-off at 47e4e9c |
-| sign-off, top | SIGNOFF PASS | not run as a whole; on the filled routed database without ECO, without drc: equiv, placement, gatesim, grid, macros and power pass, lvs passes but for its wells item (pending, reason `tool:`); slack misses by 11.1 ps (setup, SS) and 12.8 ps (hold, FF), and electrical finds 41 pins over the slew limit on the constant `scan_mode` and `scan_en` nets; structure, rtl and crossings failed on three configuration gaps and pass once they are listed (run record Top second route) | top second route, 802194a |
+| sign-off, top | SIGNOFF PASS | not signed off; the whole run on the final database had not ended when these figures were written: size, design, structure, equiv, bench, coverage, gatesim, rtl, crossings, placement, grid and mutants pass, lvs passes but for its wells item (pending, reason `tool:`); its timing sessions so far read shift at SS with hold +18.1 ps and **165 pins over the slew limit** (worst 0.597 ns, the ECO's new hold buffers and wire repeaters), func at TT with hold +1.9 ps; slack, electrical, drc and the rest had not ended (pending row top_signoff) | top final after ECO, fafc122 |
 
 ## What is closed and what is open
 
@@ -52,13 +52,15 @@ Closed: the specification, interface and review documents; the Murphi models of 
 frozen; the self-checking bench with its twelve runs, scan mode included; mutants and coverage at both levels; the
 four-state reset check; the constraints of both levels in both modes; the channel partition from synthesis to GDS with
 SIGNOFF PASS on its third route and ECO, and its hand-off views (`make handoff-bnd_channel`); the top from synthesis to
-a final database and GDS through its ECO, with 0 router markers; the whole hierarchy's `core_clk` skew and insertion,
+a final database and GDS through its ECO, with 0 router markers, and its hand-off views (`make handoff-erdenet_bnd`,
+each corner's Liberty written in a session of its own); the whole hierarchy's `core_clk` skew and insertion,
 the ingress report, SLVT share, utilization and scan shift through all 36 chains on the final top; the project's own
 checks (scan shift simulation, flat timing, whole-hierarchy clock tree, ingress report, threshold mix and utilization,
 well taps, floorplan and scan targets), each seen to fail on a bad input.
 
 Open, and listed in `signoff/pending`: the top's sign-off (row top_signoff, with the figures of its run on the final
-database); flat timing of the final top (setup -81.6 ps at SS at the read tree's gate enables, behind HB1xp67 cells
+database, which had not ended), where 165 pins at SS in shift exceed the slew limit behind the ECO's new hold buffers
+and wire repeaters, since the ECO judged the nets that it made without their wires; flat timing of the final top (setup -81.6 ps at SS at the read tree's gate enables, behind HB1xp67 cells
 that the ECO's slew repair used as wire repeaters; `ring_clk` hold -65.2 ps at `ring_in_data`, whose budget's
 reference in the flat design is a partition's ring register; `core_clk` hold -9.4 ps at FF; shift hold -18.8 ps at
 FF at the ingress ports); `make signoff` from a clean checkout. The sign-off command's well check at the top takes its
@@ -100,7 +102,8 @@ needs the Debian package `rumur`.
 | `make place-bnd_channel report-bnd_channel` | the partition through placement, with its report and picture |
 | `make abstract-bnd_channel` | the partition to GDS with its LEF and its slow, typical and fast timing views |
 | `make handoff-bnd_channel` | the partition's GDS, LEF, Liberty, netlist, SPEF and SDCs in `build/handoff` |
-| `make place-erdenet_bnd`, `make final-erdenet_bnd` | the top on the partition's abstract, through placement or to GDS |
+| `make place-erdenet_bnd`, `make final-erdenet_bnd` | the top on the partition's abstract, through placement or to GDS, its ECO included |
+| `make handoff-erdenet_bnd` | the top's GDS, LEF, Liberty of each corner, netlist, SPEF and SDCs in `build/handoff` |
 | `make scan-shift-bnd_channel`, `make scan-shift-erdenet_bnd` | the scan shift simulation of each level |
 | `make -k own-checks-bnd_channel`, `make -k own-checks-erdenet_bnd` | flat timing, clock trees, ingress, cell mix and well taps; `make own-checks-fail` runs them on bad inputs |
 | `make model` | the Murphi models |
