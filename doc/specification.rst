@@ -355,9 +355,10 @@ ports.
 
 ``core_clk`` enters at the middle of the north edge and runs along the north strip, with drops to the SRAM row and to each
 partition's ``core_clk`` pin. The top's tree takes the partition's insertion from its timing view and is balanced against
-it. On the routed top, the ECO's clock round takes delay buffers out of the chain ahead of the partitions' trunk where
-flat timing finds the partitions' registers later than the top's, and as many out of the ``ring_clk`` and ``scan_clk``
-trunks as keep the partitions' three clock pins on one edge in ``shift``. SRAM clock pins join the tree after the register tree is built. The top's registers fall into sixteen regions, north
+it. On the routed top, the ECO's clock round measures the partitions' registers as each pin's arrival plus the middle of
+that insertion, takes out of the chain ahead of the partitions' trunk as many delay buffers as bring them nearest the
+top's registers, and takes as many out of the ``ring_clk`` and ``scan_clk`` trunks as keep the partitions' three clock pins
+on one edge in ``shift``. SRAM clock pins join the tree after the register tree is built. The top's registers fall into sixteen regions, north
 and south of the SRAM row in each SRAM pair's column, and each region has one tap for its clock gates and one for its
 ungated registers. A clock gate whose registers stand on both sides of the SRAM row is cloned, so that each side's
 registers hang on a gate of their own region. Delay buffers bring every tap and gated branch to the latest branch's mean
@@ -400,6 +401,11 @@ Top ports, constrained at the pins:
      - half the period
 
 Port drivers are ``BUFx4_ASAP7_75t_R`` and loads 4 fF at both levels.
+
+Over the whole hierarchy the mean arrival of ``ring_clk`` is set by the partitions' ring registers, which are clocked
+up to 180 ps ahead of the top's own ring registers, since those stand behind the delay buffers that align them with the
+core registers in ``shift``. The top's ECO therefore repairs the hold of ``ring_in_*`` against a minimum input delay
+lowered by the partitions' lead, measured on the routed tree.
 
 Partition ports, derived from the top:
 

@@ -4,7 +4,8 @@
 TOP_BE_WORK ?= $(TOP_BUILD)
 TOP_BE_PLACED ?= $(TOP_BUILD)/place.odb
 TOP_BE_PLACED_SDC ?= $(TOP_RESULTS)/3_place.sdc
-TOP_BE_THREADS ?= 6
+# results repeat exactly only at one thread count
+TOP_BE_THREADS ?= 12
 TOP_BE_RESULTS = $(TOP_BE_WORK)/results/asap7/erdenet_bnd/base
 TOP_BE_LOGS = $(abspath $(TOP_BE_WORK))/logs/asap7/erdenet_bnd/base
 TOP_BE_REPORTS = $(abspath $(TOP_BE_WORK))/reports/asap7/erdenet_bnd/base
@@ -53,11 +54,12 @@ TOP_BE_STATUS = STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$
   $(foreach mode,func shift,STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_PARASITICS=$(4) CLOCK_MODE=$(mode) \
   CLOCK_FIGURES=$(TOP_BE_REPORTS)/clocks_$(1).txt $(call TOP_BE_RUN,flow/erdenet_bnd/stage_clocks.tcl,clocks_$(1)_$(mode)) &&) true
 
-.PHONY: cts-erdenet_bnd grt-erdenet_bnd route-erdenet_bnd eco-erdenet_bnd final-erdenet_bnd
+.PHONY: cts-erdenet_bnd grt-erdenet_bnd route-erdenet_bnd eco-rounds-erdenet_bnd eco-erdenet_bnd final-erdenet_bnd
 
 cts-erdenet_bnd: $(TOP_BE_KEYS)/cts.done
 grt-erdenet_bnd: $(TOP_BE_KEYS)/grt.done
 route-erdenet_bnd: $(TOP_BE_KEYS)/route.done
+eco-rounds-erdenet_bnd: $(TOP_BE_KEYS)/eco_rounds.done
 eco-erdenet_bnd: $(TOP_BE_KEYS)/eco.done
 final-erdenet_bnd: $(TOP_BE_KEYS)/final.done
 
@@ -94,29 +96,39 @@ $(TOP_BE_KEYS)/route.done: $(TOP_BE_KEYS)/route.key $(TOP_BE_KEYS)/grt.done $(ca
 	  $(call TOP_BE_STATUS,route,5_2_route.odb,5_1_grt.sdc,extraction,5_2_route.log))
 
 # The ECO reads the routed database and its extracted parasitics, moves the partitions' core_clk pins (clock round),
-# repairs shift's hold, then func at both corners on
-# the same parasitics, and routes what both rounds changed in one detailed route: a detailed route on the routed top
-# passes over the whole die and took as long as its first route (43 minutes for the first pass at 8 threads). A round
-# with nothing to repair copies its database.
+# repairs shift's hold, then func at both corners on the same parasitics, and saves the database with the touched nets
+# on global routes. One detailed route then routes what every round changed: a detailed route on the routed top
+# passes over the whole die and takes as long as its first route, most of it clearing the violations between the new
+# wires and the old. A round with nothing to repair copies its database.
 TOP_BE_EXTRACT = EXTRACT_IN=$(1).odb EXTRACT_SPEF=$(abspath $(TOP_BE_RESULTS))/$(1).spef \
   $(call TOP_BE_RUN,flow/common/extract.tcl,$(1)_extract)
-# mode, database in, database out, parasitics, whether the round routes
+# mode, database in, database out, parasitics
 TOP_BE_ECO = ECO_MODE=$(1) ECO_IN=$(2).odb ECO_OUT=$(3).odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/$(4).spef \
-  ECO_ROUTE=$(5) $(call TOP_BE_RUN,flow/erdenet_bnd/eco.tcl,5_3_eco_$(1))
+  ECO_ROUTE=0 $(call TOP_BE_RUN,flow/erdenet_bnd/eco.tcl,5_3_eco_$(1))
 
-$(TOP_BE_KEYS)/eco.key: $(TOP_BE_KEYS)/route.key .top-force
-	$(call top_be_key,$< flow/erdenet_bnd/eco.tcl flow/erdenet_bnd/eco_clock.tcl flow/common/extract.tcl,$(call top_be_settings,eco,fill))
+$(TOP_BE_KEYS)/eco_rounds.key: $(TOP_BE_KEYS)/route.key .top-force
+	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco.tcl eco_clock.tcl clock_figures.tcl) flow/common/extract.tcl,\
+	  $(call top_be_settings,eco,fill))
 
-$(TOP_BE_KEYS)/eco.done: $(TOP_BE_KEYS)/eco.key $(TOP_BE_KEYS)/route.done $(call top_be_redo_if_missing,5_3_eco.odb)
-	$(call top_be_stage,$(TOP_BE_RESULTS)/5_3_eco.odb,\
+$(TOP_BE_KEYS)/eco_rounds.done: $(TOP_BE_KEYS)/eco_rounds.key $(TOP_BE_KEYS)/route.done \
+  $(call top_be_redo_if_missing,5_3_eco_rounds.odb)
+	$(call top_be_stage,$(TOP_BE_RESULTS)/5_3_eco_rounds.odb,\
 	  rm -f $(TOP_BE_RESULTS)/5_3_* $(TOP_BE_RESULTS)/6_* && \
 	  $(call TOP_BE_EXTRACT,5_2_route) && \
 	  ECO_IN=5_2_route.odb ECO_OUT=5_3_eco_clock.odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/5_2_route.spef \
 	  $(call TOP_BE_RUN,flow/erdenet_bnd/eco_clock.tcl,5_3_eco_clock) && \
-	  $(call TOP_BE_ECO,shift,5_3_eco_clock,5_3_eco_shift,5_2_route,0) && \
-	  $(call TOP_BE_ECO,func,5_3_eco_shift,5_3_eco,5_2_route,1) && \
+	  $(call TOP_BE_ECO,shift,5_3_eco_clock,5_3_eco_shift,5_2_route) && \
+	  $(call TOP_BE_ECO,func,5_3_eco_shift,5_3_eco_rounds,5_2_route))
+
+$(TOP_BE_KEYS)/eco.key: $(TOP_BE_KEYS)/eco_rounds.key .top-force
+	$(call top_be_key,$< flow/erdenet_bnd/eco_route.tcl,)
+
+$(TOP_BE_KEYS)/eco.done: $(TOP_BE_KEYS)/eco.key $(TOP_BE_KEYS)/eco_rounds.done $(call top_be_redo_if_missing,5_3_eco.odb)
+	$(call top_be_stage,$(TOP_BE_RESULTS)/5_3_eco.odb,\
+	  rm -f $(TOP_BE_RESULTS)/5_3_eco.* $(TOP_BE_RESULTS)/6_* && \
+	  ECO_IN=5_3_eco_rounds.odb ECO_OUT=5_3_eco.odb $(call TOP_BE_RUN,flow/erdenet_bnd/eco_route.tcl,5_3_eco_route) && \
 	  cp $(TOP_BE_RESULTS)/5_1_grt.sdc $(TOP_BE_RESULTS)/5_3_eco.sdc && \
-	  $(call TOP_BE_STATUS,eco,5_3_eco.odb,5_3_eco.sdc,extraction,5_3_eco_shift.log 5_3_eco_func.log))
+	  $(call TOP_BE_STATUS,eco,5_3_eco.odb,5_3_eco.sdc,extraction,5_3_eco_shift.log 5_3_eco_func.log 5_3_eco_route.log))
 
 # fill, the final database, DEF, netlist and SPEF (ORFS writes the database before it extracts), the GDS with the
 # partitions' merged in, a picture, and final.odb and final.gds beside the placed database for sign-off

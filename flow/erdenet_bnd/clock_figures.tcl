@@ -1,7 +1,7 @@
 # Clock figures of the top with a built tree, at each corner loaded: insertion and skew of each clock at the top's own
 # registers, at the SRAM clock pins and at the partitions' clock pins, and for core_clk the flat estimate over every
-# sink, each partition's registers counted as its pin's arrival plus the partition's own insertion
-# (PARTITION_CORE_INSERTION). Source it once the SDC is read and clocks are propagated, then call clock_figures::run.
+# sink, each partition's registers counted as its pin's arrival plus the partition's own insertion, which its timing
+# view gives. Source it once the SDC is read and clocks are propagated, then call clock_figures::run.
 if {[info commands ::clock_arrival::latencies] eq ""} {
   source /opt/signoff/sdc.tcl
 }
@@ -39,6 +39,41 @@ proc clock_figures::macro_pins {clock master pin} {
   return $found
 }
 
+# {slow {min max} fast {min max}} in ps: the partition's insertion at a clock pin, from the min and max clock tree
+# paths (rising edge) of its timing views in SLOW_LIB_FILES and FAST_LIB_FILES
+proc clock_figures::view_insertion {pin} {
+  set found {}
+  foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
+    set views [lsearch -all -inline -glob $files */bnd_channel_*.lib]
+    if {[llength $views] != 1} {
+      error "view_insertion: [llength $views] partition views among the $corner libraries"
+    }
+    set handle [open [lindex $views 0]]
+    set text [read $handle]
+    close $handle
+    if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+      error "view_insertion: [lindex $views 0] is not in ps"
+    }
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+      error "view_insertion: no pin $pin in [lindex $views 0]"
+    }
+    set end [string first "pin(" $text [expr {$start + 4}]]
+    set body [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+    set values {}
+    foreach side {min max} {
+      set pattern "timing_type : ${side}_clock_tree_path;"
+      append pattern {\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+      if {![regexp $pattern $body -> value]} {
+        error "view_insertion: no ${side}_clock_tree_path at $pin in [lindex $views 0]"
+      }
+      lappend values $value
+    }
+    dict set found $corner $values
+  }
+  return $found
+}
+
 proc clock_figures::range {label clock corner times} {
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
@@ -52,8 +87,7 @@ proc clock_figures::run {} {
   variable lines
   set lines {}
   set registers [::clock_arrival::latencies [::clock_arrival::macros]]
-  lassign $::env(PARTITION_CORE_INSERTION) slow_min slow_max fast_min fast_max
-  set inside [dict create slow [list $slow_min $slow_max] fast [list $fast_min $fast_max]]
+  set inside [view_insertion core_clk]
   dict for {clock pins} $registers {
     set by_corner {}
     dict for {pin times} $pins {

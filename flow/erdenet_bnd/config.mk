@@ -76,9 +76,9 @@ export SETUP_SLACK_MARGIN = 0
 # paths also gain, instead of a few delay cells on each of 8,300 pins.
 export SRAM_CLOCK_ADVANCE = 30
 
-# The partition's own core_clk insertion on its routed tree (slow min and max, fast min and max, in ps). Flat
-# insertion and skew are estimated as the arrival at each partition pin plus these.
-export PARTITION_CORE_INSERTION = 135.3 161.7 78.9 91.9
+# A partition's core_clk pin is clocked the middle of its own insertion ahead of the top's registers. The insertion is
+# read from the min and max clock tree paths of the partition's timing views, which also give the flat estimates of
+# insertion and skew.
 
 # global route
 # The flow's repair of design and timing runs on the global routes, with the margins above.
@@ -99,15 +99,11 @@ export ECO_HOLD_CELL_DELAY = 35
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
 export ECO_FUNC_ZERO_PORTS = scan_mode scan_en
-# The clock round takes this many delay buffers out of the chain ahead of the partitions' core_clk trunk
-# (flow/erdenet_bnd/eco_clock.tcl). Flat timing of the routed top of flow commit 802194a (its routed database filled,
-# without ECO) put the partitions' registers late: their clock midpoints at SS 516.8 to 549.8 ps (mean 536.9) against
-# the top's registers and SRAMs at 426.7 to 496.4 (mean 457.0), 123.1 ps of skew against the limit of 100; at FF 344.8
-# to 364.0 against 280.5 to 349.7. The tree stage had balanced the pins against a partition insertion of 148.5 ps,
-# below the partition's own. Any advance from 54 to 90 ps at SS (and up to 60 at FF) brings the flat skew to 69.7 ps
-# at SS and 69.1 at FF. Four buffers of about 22 ps at SS (14 at FF) are taken out. The ring_clk and scan_clk
-# trunks lose as many of theirs as keep the partitions' three clock pins on one edge in shift.
-export ECO_PARTITION_CLOCK_REMOVE = 4
+# The clock round (flow/erdenet_bnd/eco_clock.tcl) takes as many delay buffers out of the chain ahead of the
+# partitions' core_clk trunk as bring the partitions' registers nearest the top's on the routed tree. On the routed
+# top of flow commit 802194a the partitions' registers came 80 ps late (flat skew 123.1 ps against the limit of 100),
+# since the tree stage had taken 148.5 ps for the partition's insertion, below the 171 ps of its view, and the top's
+# register tree came out 38 ps faster routed than estimated.
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires, and a DECAPx10 beside some

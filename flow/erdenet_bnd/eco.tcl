@@ -1,7 +1,7 @@
 # One ECO round on the routed database in one mode: timing on extracted parasitics at both corners, repair of what
-# fails, and routing of the nets that the repair touched. Run with ORFS 'make run', ECO_MODE (func or shift),
-# ECO_IN and ECO_OUT (databases in the results folder), ECO_SPEF (extracted from the routed database) and ECO_ROUTE
-# (0 leaves the touched nets on their global routes for the next round to route).
+# fails, and global routes for the nets that the repair touched, which flow/erdenet_bnd/eco_route.tcl routes after the
+# last round. Run with ORFS 'make run', ECO_MODE (func or shift), ECO_IN and ECO_OUT (databases in the results
+# folder) and ECO_SPEF (extracted from the routed database).
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -27,9 +27,34 @@ if {$mode eq "func"} {
   set_false_path -from [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
-read_parasitics
+# Nets that the repair adds or changes have no extracted wires. They are estimated from placement, and every other net
+# keeps its extracted parasitics.
 source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
+
+# ring input hold against the flat reference
+# The ring ports' budgets count from the mean arrival over every ring_clk register. Here the partitions are timing
+# views and that mean is the top's own ring registers', but the partitions' ring registers come up to 180 ps earlier,
+# since the top's stand behind the delay buffers that align them with the core registers in shift. The minimum input
+# delay of ring_in is lowered by that lead, taken from the partitions' ring_clk pins and their views' insertion.
+if {$mode eq "func"} {
+  source [file join [file dirname [file normalize [info script]]] clock_figures.tcl]
+  lassign [::clock_arrival::measure ring_clk] name pins ring_means
+  set pin_arrivals [clock_figures::macro_pins ring_clk bnd_channel ring_clk]
+  set lead 0.0
+  dict for {corner inside} [clock_figures::view_insertion ring_clk] {
+    set times [dict get $pin_arrivals $corner]
+    set partition_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] + [tcl::mathop::+ {*}$inside] / 2 * 1e-12}]
+    set corner_lead [expr {([dict get $ring_means $corner] - $partition_mean) * 1e12}]
+    puts [format "eco func: ring registers at %.1f ps at %s, the partitions' at %.1f ps" \
+      [expr {[dict get $ring_means $corner] * 1e12}] $corner [expr {$partition_mean * 1e12}]]
+    set lead [expr {max($lead, $corner_lead)}]
+  }
+  set_input_delay {*}[at_mean_arrival ring_clk] -min [expr {-$lead}] [get_ports ring_in_*]
+  puts [format "eco func: ring_in minimum input delay %.1f ps" [expr {-$lead}]]
+}
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -54,28 +79,9 @@ set repair_drv [expr {$drv_violations > 0}]
 if {$mode eq "func" && !$repair_drv} {
   set_case_analysis 0 [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
 }
-# signal nets with pins at both ends and no wires, which a round without routing leaves to the next
-proc unrouted_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      incr count
-    }
-  }
-  return $count
-}
-
 if {!$repair_setup && !$repair_hold && !$repair_drv} {
   puts "eco $mode: nothing to repair"
-  set unrouted [unrouted_nets]
-  if {!$::env(ECO_ROUTE) || !$unrouted} {
-    file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
-    exit
-  }
-  puts "eco $mode: $unrouted nets left unrouted by the round before"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_${mode}_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
   exit
 }
 
@@ -101,6 +107,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+# The back end frees the HB delay cells for hold repair. Slew and setup repair would take them for repeaters, which
+# put 225 of them on the read tree's clock-gate enables in an earlier round.
+set_dont_use [get_lib_cells */HB*]
 if {$repair_drv} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   set_case_analysis 0 [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
@@ -108,6 +117,7 @@ if {$repair_drv} {
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -verbose
 }
+unset_dont_use [get_lib_cells */HB*]
 if {$repair_hold} {
   repair_timing -hold -hold_margin 10 -verbose
   # repair_timing can leave an endpoint that it does not repair (RSZ-0064), as it left u_egress.consumed's D pin
@@ -201,10 +211,4 @@ foreach inst [$block getInsts] {
 }
 puts "eco $mode: $touched nets to route again, $neighbours of them beside the changed cells"
 global_route -end_incremental
-if {$::env(ECO_ROUTE)} {
-  puts "eco $mode: [unrouted_nets] nets to route"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_${mode}_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
-} else {
-  puts "eco $mode: routed with the next round"
-}
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

@@ -1,13 +1,17 @@
-# Clock round of the ECO, ahead of the shift and func rounds. The partitions' core_clk pins are clocked earlier by
-# taking ECO_PARTITION_CLOCK_REMOVE delay buffers out of the chain ahead of their H-tree's trunk, the ones nearest the
-# trunk first. The partition's shift constraints take scan_clk at its core_clk, ring_clk and scan_clk pins as one
-# edge, so the ring_clk and scan_clk trunks then lose as many of their own delay buffers as bring their pins' mean
-# arrival at SS in shift nearest the core_clk pins' new one. Each trunk's input joins the net ahead of the last buffer
-# taken out, whose wires are destroyed and which the func round's detailed route routes again. Run with ORFS
-# 'make run', ECO_IN and ECO_OUT (databases in the results folder) and ECO_SPEF (extracted from ECO_IN).
+# Clock round of the ECO, ahead of the shift and func rounds. The tree stage set the partitions' core_clk pins from
+# estimated wires, and the routed tree can put the partitions' registers late against the top's own. Their lateness
+# is measured at SS on the routed parasitics, each partition's registers counted at its pin's arrival plus the middle
+# of the insertion in its timing view, and delay buffers come out of the chain ahead of the partitions' H-tree trunk,
+# the ones nearest the trunk first, as many as bring the lateness nearest zero. The partition's shift constraints take
+# scan_clk at its core_clk, ring_clk and scan_clk pins as one edge, so the ring_clk and scan_clk trunks then lose as
+# many of their own delay buffers as bring their pins' mean arrival at SS in shift nearest the core_clk pins' new one.
+# Each trunk's input joins the net ahead of the last buffer taken out, whose wires are destroyed and which the func
+# round's detailed route routes again. Run with ORFS 'make run', ECO_IN and ECO_OUT (databases in the results folder)
+# and ECO_SPEF (extracted from ECO_IN).
 #
-# Arrivals are timed in shift on the routed parasitics before any change, and an arrival after the change is
-# estimated as the one at the input of the last buffer taken out. The wires of the joined nets are not timed here.
+# Arrivals are timed in shift, where one clock reaches every register, on the routed parasitics before any change,
+# and an arrival after the change is estimated as the one at the input of the last buffer taken out. The wires of the
+# joined nets are not timed here.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,16 +19,15 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
 source [file join [file dirname [file normalize [info script]]] clock_figures.tcl]
 
 set block [ord::get_db_block]
-set count $::env(ECO_PARTITION_CLOCK_REMOVE)
-if {![string is integer -strict $count] || $count < 0} {
-  utl::error FLW 9270 "ECO_PARTITION_CLOCK_REMOVE is not a count: $count"
-}
 
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SHIFT_SDC)
+# as in the tree stage's shift repair, so that the registers behind clock gates are counted
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
@@ -83,14 +86,26 @@ if {$core_trunk eq "NULL"} {
   utl::error FLW 9272 "eco clock: no partition_clock_trunk in the database"
 }
 set core_chain [delay_chain $core_trunk]
-if {[llength $core_chain] < $count} {
-  utl::error FLW 9273 "eco clock: [llength $core_chain] delay buffers ahead of partition_clock_trunk, $count asked for"
-}
 set core_means [pin_means core_clk]
+lassign [::clock_arrival::measure scan_clk] name pins register_means
+lassign [dict get [clock_figures::view_insertion core_clk] slow] inside_low inside_high
+set late [expr {[dict get $core_means slow] + ($inside_low + $inside_high) / 2 * 1e-12 - [dict get $register_means slow]}]
+utl::info FLW 9278 "eco clock: partition registers at [ps [expr {[dict get $register_means slow] + $late}]] ps at SS in\
+  shift (core_clk pins at [ps [dict get $core_means slow]] ps and [format %.1f $inside_low] to\
+  [format %.1f $inside_high] ps inside), the top's registers at [ps [dict get $register_means slow]] ps"
+set count 0
+set best_gap ""
+for {set taken 0} {$taken <= [llength $core_chain]} {incr taken} {
+  set gap [expr {abs($late - [dict get [chain_delay $core_trunk $core_chain $taken] slow])}]
+  if {$best_gap eq "" || $gap < $best_gap} {
+    set count $taken
+    set best_gap $gap
+  }
+}
 set advance [chain_delay $core_trunk $core_chain $count]
 dict for {corner time} $core_means {
-  utl::info FLW 9271 "eco clock: core_clk pins at [ps $time] ps at $corner in shift, $count delay buffers give\
-    [ps [dict get $advance $corner]] ps"
+  utl::info FLW 9271 "eco clock: core_clk pins at [ps $time] ps at $corner in shift, $count of [llength $core_chain]\
+    delay buffers give [ps [dict get $advance $corner]] ps"
 }
 set target [expr {[dict get $core_means slow] - [dict get $advance slow]}]
 set plan [list $core_trunk $core_chain $count]

@@ -216,7 +216,8 @@ lassign [::clock_arrival::measure core_clk] name pins register_means
 set register_mean [expr {[dict get $register_means slow] * 1e12}]
 
 tune_group sram $sram_trunk fakeram7_256x256 clk [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
-lassign $::env(PARTITION_CORE_INSERTION) inside_low inside_high
+lassign [dict get [clock_figures::view_insertion core_clk] slow] inside_low inside_high
+utl::info FLW 9249 [format "partition core_clk insertion from its view: %.1f to %.1f ps at SS" $inside_low $inside_high]
 tune_group partition $partition_trunk bnd_channel core_clk [expr {$register_mean - ($inside_low + $inside_high) / 2}]
 
 # port budgets on the tuned tree
