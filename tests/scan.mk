@@ -1,6 +1,6 @@
 # scan shift simulation through every chain of each level
 # SCAN_CHANNEL_NETLIST and SCAN_TOP_NETLIST name the netlists (a database is written out first), and
-# SCAN_MUTATION=break or swap simulates a copy with one fault, which must fail.
+# SCAN_MUTATION=break, swap or reorder simulates a copy with one fault, which must fail.
 SCAN_CHANNEL_NETLIST ?= build/flow/bnd_channel/results/asap7/bnd_channel/base/6_final.v
 SCAN_TOP_NETLIST ?= build/flow/erdenet_bnd/final.odb
 SCAN_MUTATION ?=

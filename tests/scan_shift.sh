@@ -2,8 +2,9 @@
 # Usage: tests/scan_shift.sh LEVEL NETLIST [PARTITION_NETLIST]
 # LEVEL is bnd_channel or erdenet_bnd, and the top is simulated with the partition's netlist in each of its eight
 # places. A NETLIST that is a database (.odb) is first written out as Verilog. SCAN_OUT moves the build folder.
-# SCAN_MUTATION=break or swap simulates a copy of the netlist with one fault on chain SCAN_MUTATION_CHAIN against the
-# chains traced from the netlist as given, and must then fail.
+# Every chain is flushed, and every scan flop of the level's own is read in place against its traced place.
+# SCAN_MUTATION=break, swap or reorder simulates a copy of the netlist with one fault on chain SCAN_MUTATION_CHAIN
+# against the chains traced from the netlist as given, and must then fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -51,23 +52,34 @@ case $level in
     ;;
 esac
 
+# Cells without pins (taps, fill) are left out of the netlists before they are traced and simulated, which shortens
+# the trace of the top from about a minute to seconds.
+simulated=()
+for file in "${netlists[@]}"; do
+  name=$out/sim_$(basename "$file")
+  sed -E '/^ +[A-Za-z0-9_]+ +[^ ]+ +\(\);$/d' "$file" > "$name"
+  simulated+=("$name")
+done
+
 # chains from the netlist
-python3 tests/scan_shift_trace.py --netlist "$netlist" --top "$level" --chains $chains "${blocks[@]}" \
-  --out "$out/chains.txt" | tee "$out/trace.log"
+python3 tests/scan_shift_trace.py --netlist "${simulated[0]}" --top "$level" --chains $chains "${blocks[@]}" \
+  --out "$out/chains.txt" --places "$out/scan_places.txt" | tee "$out/trace.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the chains do not trace"
+flops=$(wc -l < "$out/scan_places.txt")
+[ "$flops" -gt 0 ] || fail "no scan flops of $level's own to read in place"
 
 # a copy with one fault, judged against the chains of the netlist as given
 if [ -n "$mutation" ]; then
-  python3 tests/scan_shift_trace.py --netlist "$netlist" --top "$level" --chains $chains "${blocks[@]}" \
+  python3 tests/scan_shift_trace.py --netlist "${simulated[0]}" --top "$level" --chains $chains "${blocks[@]}" \
     --mutate "$mutation" --mutate-chain "$mutation_chain" --mutant "$out/mutant.v"
   python3 tests/scan_shift_trace.py --netlist "$out/mutant.v" --top "$level" --chains $chains "${blocks[@]}" \
     --out "$out/mutant_chains.txt" | grep -e 'FAIL' -e "^chain $mutation_chain:" | sed 's/^/mutant trace: /' || true
-  netlists[0]=$out/mutant.v
+  simulated[0]=$out/mutant.v
 fi
 
 # cell models
 # Yosys writes a model of every cell that has a function in the Liberty files, the clock gate excepted, whose model is
-# in tb/cells. Cells without pins (taps, fill) are left out of the simulated netlists.
+# in tb/cells.
 libs=()
 for vt in LVT RVT SLVT; do
   for group in AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz OA_${vt}_TT_nldm_211120.lib.gz \
@@ -77,16 +89,11 @@ for vt in LVT RVT SLVT; do
 done
 yosys -q -p "read_liberty -ignore_miss_func ${libs[*]}; write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1 ||
   fail "no cell models, see $out/cells.log"
-simulated=()
-for file in "${netlists[@]}"; do
-  name=$out/sim_$(basename "$file")
-  sed -E '/^ +[A-Za-z0-9_]+ +[^ ]+ +\(\);$/d' "$file" > "$name"
-  simulated+=("$name")
-done
 
 # build
 # The top links the partition as a library that is verilated once for its eight places, and its C++ is compiled
-# while the top is verilated. The DFG pass is left out because it took half of the top's verilation.
+# while the top is verilated. The DFG pass is left out because it took half of the top's verilation. The bench reads
+# each flop of the level's own in place, so the partition's flops are read in place only in the partition's own run.
 width=$(head -n 1 "$out/chains.txt")
 flags=(-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-PINMISSING -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD
   --x-initial unique --x-assign unique -fno-dfg --output-split 20000 --output-split-cfuncs 2000)
@@ -102,22 +109,27 @@ if [ "$level" = erdenet_bnd ]; then
   library=("$out/obj_partition/bnd_channel.sv" "$(realpath "$out")/obj_partition/libbnd_channel.a")
   simulated=("${simulated[0]}")
 fi
-verilator --cc --exe --main --timing --timescale 1ns/1ps "${flags[@]}" --top-module scan_shift_tb \
-  -GWIDTH="$width" -GFUNCTIONAL_CLOCKS=$functional_clocks -DSCAN_DUT="$level" --Mdir "$out/obj" -o scan_shift \
-  "$out/cells.v" "${models[@]}" "${library[@]}" "${simulated[@]}" tb/scan_shift_tb.sv > "$out/build.log" 2>&1 || {
+verilator --cc --exe --main --timing --timescale 1ns/1ps "${flags[@]}" --top-module scan_shift_place_tb \
+  -GWIDTH="$width" -GFUNCTIONAL_CLOCKS=$functional_clocks -GFLOPS="$flops" -DSCAN_DUT="$level" -I"$out" \
+  --Mdir "$out/obj" -o scan_shift "$out/cells.v" "${models[@]}" "${library[@]}" "${simulated[@]}" \
+  tb/scan_shift_tb.sv tests/scan_shift_place_tb.sv > "$out/build.log" 2>&1 || {
   grep -m 5 '%Error' "$out/build.log"
   fail "the simulation does not verilate, see $out/build.log"
 }
 if [ -n "${partition_build:-}" ]; then
   wait "$partition_build" || fail "the partition library does not build, see $out/build_partition.log"
 fi
-make -C "$out/obj" -f Vscan_shift_tb.mk -j 3 "${compile[@]}" >> "$out/build.log" 2>&1 ||
+make -C "$out/obj" -f Vscan_shift_place_tb.mk -j 3 "${compile[@]}" >> "$out/build.log" 2>&1 ||
   fail "the simulation does not build, see $out/build.log"
 
 # shift
-"$out/obj/scan_shift" +verilator+seed+1 +verilator+rand+reset+2 +chains="$out/chains.txt" > "$out/run.log" 2>&1 || true
-grep -e '^ERROR' -e '^chain' "$out/run.log" || true
+"$out/obj/scan_shift" +verilator+seed+1 +verilator+rand+reset+2 +chains="$out/chains.txt" \
+  +places="$out/scan_places.txt" > "$out/run.log" 2>&1 || true
+grep -e '^ERROR' -e '^chain' -e '^scan flops' "$out/run.log" || true
 verdict=$(grep -e '^SCAN SHIFT' "$out/run.log" | tail -n 1)
+if [[ $verdict == "SCAN SHIFT PASS"* ]] && ! grep -q "^scan flops: $flops of $flops read" "$out/run.log"; then
+  verdict="SCAN SHIFT FAIL the scan flops were not read in place, see $out/run.log"
+fi
 echo "${verdict:-SCAN SHIFT FAIL no verdict, see $out/run.log}"
 [ -z "$mutation" ] || echo "mutation $mutation on chain $mutation_chain"
 [[ $verdict == "SCAN SHIFT PASS"* ]]

@@ -189,6 +189,7 @@ def trace_chain(module, modules, index):
     """one chain: its elements in order and the inversions from scan_in to scan_out"""
     net = f"scan_in[{index}]"
     elements = []
+    places = []
     inversions = 0
     flops = 0
     lockups = 0
@@ -205,12 +206,13 @@ def trace_chain(module, modules, index):
         if kind == "port":
             if element != f"scan_out[{index}]":
                 return None, f"chain {index} reaches {element} after {flops} flops"
-            return {"index": index, "elements": elements, "flops": flops, "lockups": lockups,
+            return {"index": index, "elements": elements, "places": places, "flops": flops, "lockups": lockups,
                     "invert": inversions % 2}, None
         if element.name in visited:
             return None, f"chain {index} loops back to {element.name} after {flops} flops"
         visited.add(element.name)
         if kind == "flop":
+            places.append((element.name, flops, inversions % 2))
             flops += 1
             inversions += 1
             elements.append(("flop", element.name))
@@ -275,11 +277,27 @@ def mutate(text, module, chain, kind):
     if kind == "break":
         edits.append((first, "SI", ""))
         print(f"mutation: {first.name} SI left open on chain {chain['index']}")
-    else:
+    elif kind == "swap":
         second = module.instances[flops[len(flops) // 2 + 7]]
         edits.append((first, "SI", second.pins["SI"][0]))
         edits.append((second, "SI", first.pins["SI"][0]))
         print(f"mutation: scan inputs of {first.name} and {second.name} exchanged on chain {chain['index']}")
+    else:
+        # Two flops change places when their scan inputs and those of the flops after them are exchanged. The chain
+        # keeps its length and its inversions, and only the flops' own states tell the order.
+        elements = chain["elements"]
+        followed = [i for i in range(len(elements) // 2, len(elements) - 1)
+                    if elements[i][0] == "flop" and elements[i + 1][0] == "flop"]
+        pair = next(((i, j) for i in followed for j in followed if j - i >= 7), None)
+        if pair is None:
+            fail(f"chain {chain['index']} has no two flops to exchange")
+        first, after_first, second, after_second = (module.instances[elements[i][1]]
+                                                    for i in (pair[0], pair[0] + 1, pair[1], pair[1] + 1))
+        for one, other in ((first, second), (second, first), (after_first, after_second),
+                           (after_second, after_first)):
+            edits.append((one, "SI", other.pins["SI"][0]))
+        print(f"mutation: {first.name} and {second.name} change places on chain {chain['index']}, "
+              f"{pair[1] - pair[0]} flops apart")
     for instance, pin, net in sorted(edits, key=lambda e: -e[0].start):
         body = text[instance.start:instance.end]
         connection = f"{net} " if net.startswith("\\") else net
@@ -298,7 +316,9 @@ def main():
     parser.add_argument("--block", action="append", default=[],
                         help="NETLIST:MODULE:LOW-HIGH of a hardened block whose chains pass through the level")
     parser.add_argument("--out", help="chain file for the testbench; a readable list goes beside it")
-    parser.add_argument("--mutate", choices=["break", "swap"])
+    parser.add_argument("--places", help="every flop of the level's own with its chain, place and inversion, and an "
+                        "include file of the same name ending in .svh that reads each flop's output in the testbench")
+    parser.add_argument("--mutate", choices=["break", "swap", "reorder"])
     parser.add_argument("--mutate-chain", type=int)
     parser.add_argument("--mutant", help="netlist with the fault")
     args = parser.parse_args()
@@ -359,6 +379,18 @@ def main():
             out.write(f"chain {index}\n")
             for kind, name in traced[index]["elements"]:
                 out.write(f"  {kind} {name}\n")
+
+    # places: one line a flop (chain, place from scan_in counting from 0, inversion before it, name), and the
+    # testbench's references to the flops' outputs in the same order
+    if args.places:
+        places = [(index, place, invert, name) for index in chains for name, place, invert in traced[index]["places"]]
+        with open(args.places, "w") as out:
+            for index, place, invert, name in places:
+                out.write(f"{index} {place} {invert} {name}\n")
+        with open(args.places.rsplit(".", 1)[0] + ".svh", "w") as out:
+            for number, (_, _, _, name) in enumerate(places):
+                reference = name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+                out.write(f"assign output_state[{number}] = tb.dut.{reference}.QN;\n")
     for index in chains:
         chain = traced[index]
         print(f"chain {index}: {chain['flops']} flops, {chain['lockups']} lockup latches, "

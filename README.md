@@ -73,8 +73,8 @@ row size_plan).
 
 Weaknesses known: the scan chains are not balanced (the partition's rx chain is 653 flops against 1,374 to 1,458); the
 top instantiates its eight partitions and SRAM pairs written out by name, which the duplicates report shows as
-repetition, as are the ECO scripts of the two levels; the shift simulation finds a reordered chain only when its length
-or inversion changes; the partition ECO repairs only misses, so the 4 to 6 ps that flat timing takes from hold inside a
+repetition, as are the ECO scripts of the two levels; at the top the shift simulation reads only the top's own scan flops in place
+(the partition's are read in place in the partition's own run, and at the top only through `scan_out`); the partition ECO repairs only misses, so the 4 to 6 ps that flat timing takes from hold inside a
 block are left to the flat check; a detailed route of the top passes over the whole die, 117 minutes at 12 threads for
 the route and 144 for the ECO's (28,439 nets, peak 29.5 GB), so it must run alone; the ECO routes again every net
 within 2 um of a changed cell (18,401 of the 28,439); the ECO's clock round takes out a fixed count of delay buffers
@@ -104,7 +104,7 @@ needs the Debian package `rumur`.
 | `make handoff-bnd_channel` | the partition's GDS, LEF, Liberty, netlist, SPEF and SDCs in `build/handoff` |
 | `make place-erdenet_bnd`, `make final-erdenet_bnd` | the top on the partition's abstract, through placement or to GDS, its ECO included |
 | `make handoff-erdenet_bnd` | the top's GDS, LEF, Liberty of each corner, netlist, SPEF and SDCs in `build/handoff` |
-| `make scan-shift-bnd_channel`, `make scan-shift-erdenet_bnd` | the scan shift simulation of each level |
+| `make scan-shift-bnd_channel`, `make scan-shift-erdenet_bnd` | the scan shift simulation of each level, with every scan flop of the level's own netlist read in place each cycle |
 | `make -k own-checks-bnd_channel`, `make -k own-checks-erdenet_bnd` | flat timing, clock trees, ingress, cell mix and well taps; `make own-checks-fail` runs them on bad inputs |
 | `make model` | the Murphi models |
 | `bash tests/run_bench.sh` | the bench outside sign-off |
