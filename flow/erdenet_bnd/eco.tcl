@@ -153,6 +153,20 @@ if {$repair_hold} {
   }
   puts "eco $mode: $added delay cells at endpoints that repair_timing left"
 }
+# the hold buffers' own slew and capacitance
+if {$mode eq "func" && $repair_hold} {
+  unset_case_analysis [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
+  set drv_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco $mode: $drv_violations slew and capacitance violations after hold repair"
+  if {$drv_violations} {
+    set_dont_use [get_lib_cells */HB*]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    unset_dont_use [get_lib_cells */HB*]
+  }
+  set_case_analysis 0 [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
+}
+puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps after repair" $mode \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # only the new and resized cells move
 set block [ord::get_db_block]
