@@ -150,6 +150,17 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - 0 router markers
      - 97,089 um2 with macros, 47.1%, 46,912 cells
      - Top ECO and final database
+   * - make signoff from a clean checkout, partition steps
+     - partition
+     - d2f8eee (flow), 20880d7 (sign-off steps)
+     - synthesis to GDS and views, sign-off, hand-off, own checks
+     - +34.1 / met (sign-off)
+     - 0
+     - +6.5 FF (sign-off)
+     - 0 (global route)
+     - sign-off drc passes
+     - identical to the build that the top reads
+     - Partition through make signoff from a clean checkout
    * - mutants
      - both
      - 5ce3537
