@@ -58,8 +58,9 @@ foreach log $::env(STAGE_LOGS) {
     if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> found]} { set overflow $found }
     if {[regexp {Number of violations = (\d+)} $line -> found]} { set violations $found }
     if {[regexp {^Elapsed time: (?:(\d+):)?(\d+):([\d.]+)} $line -> hours minutes secs]} {
+      # fields such as 08 are decimal
       if {$hours eq ""} { set hours 0 }
-      set seconds [expr {$seconds + 3600 * $hours + 60 * $minutes + $secs}]
+      set seconds [expr {$seconds + 3600 * [scan $hours %d] + 60 * [scan $minutes %d] + [scan $secs %f]}]
     }
   }
   close $file

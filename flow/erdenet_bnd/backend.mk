@@ -64,10 +64,11 @@ eco-erdenet_bnd: $(TOP_BE_KEYS)/eco.done
 final-erdenet_bnd: $(TOP_BE_KEYS)/final.done
 
 # clock tree, repair of func at both corners on the built tree, then shift's hold in a session of its own
+# The status scripts write only STATUS.txt and the clock figures, so they are no input of the stage's key.
 $(TOP_BE_KEYS)/cts.key: .top-force
 	$(call top_be_key,$(TOP_BE_PLACED) $(TOP_BE_PLACED_SDC) $(TOP_SDC) $(TOP_ABSTRACT) \
-	  $(addprefix flow/erdenet_bnd/,pre_cts.tcl post_cts.tcl clock_figures.tcl shift_hold.tcl stage_clocks.tcl) \
-	  flow/common/report_stage.tcl,$(call top_be_settings,clock tree,global route) $(TOP_BE_DONT_USE))
+	  $(addprefix flow/erdenet_bnd/,pre_cts.tcl post_cts.tcl clock_figures.tcl shift_hold.tcl),\
+	  $(call top_be_settings,clock tree,global route) $(TOP_BE_DONT_USE))
 
 $(TOP_BE_KEYS)/cts.done: $(TOP_BE_KEYS)/cts.key $(TOP_BE_PLACED) $(call top_be_redo_if_missing,4_cts.odb)
 	$(call top_be_stage,$(TOP_BE_RESULTS)/4_cts.odb,\
