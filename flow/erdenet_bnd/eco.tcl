@@ -114,8 +114,10 @@ if {$repair_drv} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   set_case_analysis 0 [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
 }
+# Buffers stay: in func they would include the shift round's hold buffers, and removing a buffer between routed nets
+# failed in the global router's incremental update (GRT-0703).
 if {$repair_setup} {
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 }
 unset_dont_use [get_lib_cells */HB*]
 if {$repair_hold} {

@@ -32,6 +32,16 @@ switch $::env(STAGE_PARASITICS) {
   extraction {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # the timer takes extracted parasitics only from SPEF
+    set spef [file tempfile spef_name .spef]
+    close $spef
+    write_spef $spef_name
+    if {[info exists ::env(CORNERS)]} {
+      foreach corner $::env(CORNERS) { read_spef -corner $corner $spef_name }
+    } else {
+      read_spef $spef_name
+    }
+    file delete $spef_name
   }
 }
 
