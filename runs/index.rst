@@ -150,6 +150,17 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - 0 router markers
      - 97,089 um2 with macros, 47.1%, 46,912 cells
      - Top ECO and final database
+   * - third route, ECO rounds
+     - top
+     - b631f3a (tree), 3efa380 (ECO rounds)
+     - routed; ECO rounds saved, ECO's detailed route not run
+     - -59.4 (status, routed); +3.5 (ECO's own reading)
+     - -977.1 (status, routed)
+     - -18.8 on ``core_clk`` (status, routed); +10.0 (ECO's own reading)
+     - 0 (global route)
+     - 0 router markers
+     - 96,965 um2 with macros, 47.0%, 45,598 cells (routed)
+     - Top third route on the partition's final views
    * - make signoff from a clean checkout, partition steps
      - partition
      - d2f8eee (flow), 20880d7 (sign-off steps)

@@ -7,13 +7,16 @@ Erdenet-BND is the packet bonding reassembler of a 400G bonding chip. It receive
 
 <img src="runs/pictures/bnd_channel-routed-3.png" width="130" alt="routed channel partition"> <img src="runs/pictures/erdenet_bnd-routed-3.png" width="560" alt="routed top">
 
-The pictures are the routed channel partition (46.9 x 117.2 um) and the final top after its ECO (680.1 x 309.1 um)
-with its wiring and supply straps. The design is **not signed off**. The channel partition is: its third route,
-after an ECO that repaired the slew of the nets that case analysis holds constant, gives **SIGNOFF PASS** (commit
-47e4e9c). The top has a final database and GDS from its second route and ECO (flow of commit fafc122), with 0 router
-markers; the ECO's clock round brought the whole hierarchy's `core_clk` skew to 80.4 ps at SS. Flat timing still
-misses by 81.6 ps of setup and 65.2 ps of hold at SS, and the top's sign-off run (section Targets and results) has not
-passed.
+The pictures are the routed channel partition (46.9 x 117.2 um) and the final top of the previous pass after its ECO
+(680.1 x 309.1 um) with its wiring and supply straps. The design is **not signed off**. The channel partition is: its
+third route, after an ECO that repaired the slew of the nets that case analysis holds constant, gives **SIGNOFF PASS**
+(commit 47e4e9c), and a fresh clone with an empty build folder rebuilds it to identical views, netlist, DEF and GDS
+and passes its steps of `make signoff` (commit 20880d7). The top is being rebuilt from its clock tree on the
+partition's final views, with the tree stage and ECO of commit 3efa380: its third route has 0 router markers and an
+estimated whole-hierarchy `core_clk` skew of 82.1 ps at SS before the ECO (flat timing read 123.1 ps on the previous
+pass's routed database), and its ECO rounds are saved, while the ECO's detailed route, the final database and the top's sign-off are still to run. The top figures in
+the table below marked fafc122 are those of the previous pass's final database, whose flat timing missed by 81.6 ps of
+setup and 65.2 ps of hold at SS and whose sign-off run did not pass.
 The RTL of both levels is frozen at commit 00d6b5e.
 
 ## Targets and results
@@ -38,12 +41,14 @@ partition's timing view and the SRAM's typical view and are estimates.
 | ingress bit skew and capture spread, final top with the partitions | ±100 ps, 80 ps | +5.7 to +75.1 ps at SS, -14.3 to +25.1 ps at FF, spread 3.8 ps, all eight channels | own ingress check, top final after ECO, fafc122 |
 | top placed WNS, `core_clk` at SS | within 5% (-47 ps) | +32.6 ps (worst path +19.7 ps at the ingress ports) | top second route, placement, 802194a |
 | top WNS after global route, `core_clk` at SS | met | +1.6 ps setup, -2.4 ps hold (the stage's repair; its status session, routed again, reads -21.3 and -23.5 ps) | top second route, 802194a |
+| top third route, status at SS | met | setup -59.4 ps, hold -18.8 ps `core_clk`, -13.0 ps `ring_clk` (before the ECO; 0 router markers) | top third route, tree b631f3a, status fixed 3efa380 |
+| whole-hierarchy `core_clk` skew, estimated before the ECO | at most 100 ps | 82.1 ps at SS, 74.0 ps at FF (partition pins plus the middle of their views' insertion) | top third route, b631f3a |
 | top final timing, flat over the hierarchy | met | SS func: **setup -81.6 ps** (21 read-tree gate enables behind the ECO's HB1xp67 wire repeaters), hold +18.1 ps on `core_clk` and **-65.2 ps** on `ring_clk` (`ring_in_data`); FF func: setup +129.6 ps, hold **-9.4 ps** `core_clk`, **-43.7 ps** `ring_clk`; shift: hold +13.2 ps at SS, **-18.8 ps** at FF (ingress ports) | own flat check, top final after ECO, fafc122 |
 | `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 80.4 ps and 526.3 ps at SS, 72.4 ps and 369.6 ps at FF (123.1 ps at SS before the ECO's clock round) | own clock check, top final after ECO, fafc122 |
 | top size | 14,000 own plus about 7,000 egress FIFO | 46,912 cells after the ECO (44,443 routed, 30,462 after synthesis in the first pass) | top final after ECO, fafc122 |
 | static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top 1.68% on `VDD` in the flow's final report (its own supply points), sign-off's reading open | partition third route, ECO 3280183; top final, fafc122 |
 | scan shift through every chain | every chain flushed | partition final netlist: 4 chains; final top with the partitions: all 36 chains | partition third route; top final after ECO, fafc122 |
-| sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv | partition third route, ECO 3280183, sign-off at 47e4e9c |
+| sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv; again from a clean checkout, 27 checks passed, the same figures | partition third route, ECO 3280183, sign-off at 47e4e9c; clean checkout at 20880d7 |
 | sign-off, top | SIGNOFF PASS | not signed off; the whole run on the final database had not ended when these figures were written: size, design, structure, equiv, bench, coverage, gatesim, rtl, crossings, placement, grid and mutants pass, lvs passes but for its wells item (pending, reason `tool:`); its timing sessions so far read shift at SS with hold +18.1 ps and **165 pins over the slew limit** (worst 0.597 ns, the ECO's new hold buffers and wire repeaters), func at TT with hold +1.9 ps; slack, electrical, drc and the rest had not ended (pending row top_signoff) | top final after ECO, fafc122 |
 
 ## What is closed and what is open
@@ -54,16 +59,22 @@ four-state reset check; the constraints of both levels in both modes; the channe
 SIGNOFF PASS on its third route and ECO, and its hand-off views (`make handoff-bnd_channel`); the top from synthesis to
 a final database and GDS through its ECO, with 0 router markers, and its hand-off views (`make handoff-erdenet_bnd`,
 each corner's Liberty written in a session of its own); the whole hierarchy's `core_clk` skew and insertion,
-the ingress report, SLVT share, utilization and scan shift through all 36 chains on the final top; the project's own
-checks (scan shift simulation, flat timing, whole-hierarchy clock tree, ingress report, threshold mix and utilization,
-well taps, floorplan and scan targets), each seen to fail on a bad input.
+the ingress report, SLVT share, utilization and scan shift through all 36 chains on the previous pass's final top;
+the partition's steps of `make signoff` from a clean checkout, which rebuilds the partition exactly; the project's own
+checks (scan shift simulation with every scan flop read in place, flat timing, whole-hierarchy clock tree, ingress
+report, threshold mix and utilization, well taps, floorplan and scan targets), each seen to fail on a bad input.
 
-Open, and listed in `signoff/pending`: the top's sign-off (row top_signoff, with the figures of its run on the final
-database, which had not ended), where 165 pins at SS in shift exceed the slew limit behind the ECO's new hold buffers
-and wire repeaters, since the ECO judged the nets that it made without their wires; flat timing of the final top (setup -81.6 ps at SS at the read tree's gate enables, behind HB1xp67 cells
-that the ECO's slew repair used as wire repeaters; `ring_clk` hold -65.2 ps at `ring_in_data`, whose budget's
-reference in the flat design is a partition's ring register; `core_clk` hold -9.4 ps at FF; shift hold -18.8 ps at
-FF at the ingress ports); `make signoff` from a clean checkout. The sign-off command's well check at the top takes its
+Open, and listed in `signoff/pending`: the top's third pass after its ECO rounds, that is the ECO's detailed route,
+fill, GDS, hand-off views, own checks and sign-off (row top_signoff); the top's steps of `make signoff` from a clean
+checkout. The previous pass's final database (fafc122) read, in flat timing, setup -81.6 ps at SS at the read tree's
+gate enables behind HB1xp67 cells that its ECO's slew repair used as wire repeaters, `ring_clk` hold -65.2 ps at
+`ring_in_data`, `core_clk` hold -9.4 ps at FF and shift hold -18.8 ps at FF at the ingress ports, and its sign-off
+found 165 pins over the slew limit in shift behind the ECO's new cells (row flat_timing). The ECO now judges the nets
+that it makes on estimated wires, keeps HB cells out of slew and setup repair, repairs its hold buffers' slew and
+repairs `ring_in` hold against the partitions' ring registers; a trial round on that database ended at +5.3 ps setup
+and +10.0 ps hold on its own reading with no slew or capacitance violation. The shift hold at the ingress ports rests
+on the partition's func timing view at the top, which does not time the capture flops on `scan_clk`, and is not
+addressed. The sign-off command's well check at the top takes its
 taps from the top's database alone and so counts the partitions' n-wells as untapped (pending row with the reason
 `tool:`, run again with this version of the command with the same result); the own check `scripts/well_taps.py`,
 which reads the taps of every level from the merged GDS, stands in. The top's own cell count (46,912 after its ECO)
@@ -73,20 +84,21 @@ row size_plan).
 
 Weaknesses known: the scan chains are not balanced (the partition's rx chain is 653 flops against 1,374 to 1,458); the
 top instantiates its eight partitions and SRAM pairs written out by name, which the duplicates report shows as
-repetition, as are the ECO scripts of the two levels; at the top the shift simulation reads only the top's own scan flops in place
-(the partition's are read in place in the partition's own run, and at the top only through `scan_out`); the partition ECO repairs only misses, so the 4 to 6 ps that flat timing takes from hold inside a
-block are left to the flat check; a detailed route of the top passes over the whole die, 117 minutes at 12 threads for
-the route and 144 for the ECO's (28,439 nets, peak 29.5 GB), so it must run alone; the ECO routes again every net
-within 2 um of a changed cell (18,401 of the 28,439); the ECO's clock round takes out a fixed count of delay buffers
-(4), found by flat timing of this database, and the tree stage still balances the partitions' pins against a
-partition insertion (148.5 ps) below the partition's own, so a top rebuilt from its tree needs that figure and count
-measured again; the ECO judges its repairs with the old parasitics and no wires on the nets that it changes; the tree
-stage balances branch means and leaves the registers of the cloned read-tree gates up to 43 ps after its target; the
-top's ring registers come 180 ps after the partitions' in func, behind the delay buffers that align them in shift;
-fill puts 3.56
-million single and half-site fillers into the top, which slows every check of its layout; the status line of each top
-stage times the flow's written SDC and routes global routing again, and disagrees with the stage's own repair by up to
-23 ps; the top's back end ran on the partition's views before its last ECO, which differ by under 1 ps; the well-tap
+repetition, as are the ECO scripts of the two levels; at the top the shift simulation reads only the top's own scan
+flops in place (the partition's are read in place in the partition's own run, and at the top only through
+`scan_out`); the shift bench's own per-chain queues are indexed inside a loop in the way that Verilator 5.046
+mishandled in a small test, so that part of it rests on its printed results; the partition ECO repairs only misses, so
+the 4 to 6 ps that flat timing takes from hold inside a block are left to the flat check; a detailed route of the top
+passes over the whole die, 115 minutes at 12 threads for the third route and 144 for the previous pass's ECO (28,439
+nets, peak 29.5 GB), so it must run alone and can't follow a rebuild from the tree inside one session; the ECO routes
+again every net within 2 um of a changed cell (18,171 of 19,658 in the third pass's shift round); the ECO's
+`ring_in` hold allowance is the larger of the two corners' leads, so it over-repairs at FF; the tree stage balances
+branch means and leaves the registers of the cloned read-tree gates up to 43 ps after its target; the top's ring
+registers come 90 to 180 ps after the partitions' in func, behind the delay buffers that align them in shift; fill
+puts 3.56 million single and half-site fillers into the top, which slows every check of its layout; the status line of
+each top stage times the flow's written SDC and routes global routing again; the tree, route and ECO rounds stages of
+the third pass were marked done by hand after fixes to their status and ECO scripts that do not reach their databases
+(record Top third route on the partition's final views); the well-tap
 check finds a tap by its cell name and checks neither distance nor the tap's own layers.
 
 ## Using it
@@ -102,7 +114,7 @@ needs the Debian package `rumur`.
 | `make place-bnd_channel report-bnd_channel` | the partition through placement, with its report and picture |
 | `make abstract-bnd_channel` | the partition to GDS with its LEF and its slow, typical and fast timing views |
 | `make handoff-bnd_channel` | the partition's GDS, LEF, Liberty, netlist, SPEF and SDCs in `build/handoff` |
-| `make place-erdenet_bnd`, `make final-erdenet_bnd` | the top on the partition's abstract, through placement or to GDS, its ECO included |
+| `make place-erdenet_bnd`, `make final-erdenet_bnd` | the top on the partition's abstract, through placement or to GDS, its ECO included (`make eco-rounds-erdenet_bnd` stops before the ECO's detailed route) |
 | `make handoff-erdenet_bnd` | the top's GDS, LEF, Liberty of each corner, netlist, SPEF and SDCs in `build/handoff` |
 | `make scan-shift-bnd_channel`, `make scan-shift-erdenet_bnd` | the scan shift simulation of each level, with every scan flop of the level's own netlist read in place each cycle |
 | `make -k own-checks-bnd_channel`, `make -k own-checks-erdenet_bnd` | flat timing, clock trees, ingress, cell mix and well taps; `make own-checks-fail` runs them on bad inputs |
