@@ -105,7 +105,7 @@ TOP_BE_EXTRACT = EXTRACT_IN=$(1).odb EXTRACT_SPEF=$(abspath $(TOP_BE_RESULTS))/$
   $(call TOP_BE_RUN,flow/common/extract.tcl,$(1)_extract)
 # mode, database in, database out, parasitics
 TOP_BE_ECO = ECO_MODE=$(1) ECO_IN=$(2).odb ECO_OUT=$(3).odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/$(4).spef \
-  ECO_ROUTE=0 $(call TOP_BE_RUN,flow/erdenet_bnd/eco.tcl,5_3_eco_$(1))
+  $(call TOP_BE_RUN,flow/erdenet_bnd/eco.tcl,5_3_eco_$(1))
 
 $(TOP_BE_KEYS)/eco_rounds.key: $(TOP_BE_KEYS)/route.key .top-force
 	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco.tcl eco_clock.tcl clock_figures.tcl) flow/common/extract.tcl,\
