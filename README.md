@@ -47,7 +47,7 @@ partition's timing view and the SRAM's typical view and are estimates.
 | `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 80.4 ps and 526.3 ps at SS, 72.4 ps and 369.6 ps at FF (123.1 ps at SS before the ECO's clock round) | own clock check, top final after ECO, fafc122 |
 | top size | 14,000 own plus about 7,000 egress FIFO | 46,912 cells after the ECO (44,443 routed, 30,462 after synthesis in the first pass) | top final after ECO, fafc122 |
 | static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top 1.68% on `VDD` in the flow's final report (its own supply points), sign-off's reading open | partition third route, ECO 3280183; top final, fafc122 |
-| scan shift through every chain | every chain flushed | partition final netlist: 4 chains; final top with the partitions: all 36 chains | partition third route; top final after ECO, fafc122 |
+| scan shift through every chain | every chain flushed | partition final netlist: 4 chains, 4,858 of 4,858 scan flops read in place; final top with the partitions: all 36 chains, the top's 11,217 scan flops read in place | partition from a clean checkout, simulation of 20880d7; top final after ECO, fafc122, simulation of 20880d7 |
 | sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv; again from a clean checkout, 27 checks passed, the same figures | partition third route, ECO 3280183, sign-off at 47e4e9c; clean checkout at 20880d7 |
 | sign-off, top | SIGNOFF PASS | not signed off; the whole run on the final database had not ended when these figures were written: size, design, structure, equiv, bench, coverage, gatesim, rtl, crossings, placement, grid and mutants pass, lvs passes but for its wells item (pending, reason `tool:`); its timing sessions so far read shift at SS with hold +18.1 ps and **165 pins over the slew limit** (worst 0.597 ns, the ECO's new hold buffers and wire repeaters), func at TT with hold +1.9 ps; slack, electrical, drc and the rest had not ended (pending row top_signoff) | top final after ECO, fafc122 |
 
