@@ -154,6 +154,18 @@ if {$mode eq "func"} {
   }
   set_input_delay {*}[at_mean_arrival ring_clk] -min [expr {-$lead}] [get_ports ring_in_*]
   puts [format "eco func: ring_in minimum input delay %.1f ps" [expr {-$lead}]]
+
+  # egress setup against the flat reference
+  # The egress budgets count from the register nearest the mean over every core_clk register, most of which are the
+  # partitions'. Here that reference is the top's own. On the third pass's final top, flat timing read the path from
+  # m_axis_tready 12.1 ps worse than this round had left it and sign-off 1.7 ps worse, so the maximum delays of the
+  # egress ports are raised by ECO_EGRESS_ALLOWANCE for the repair.
+  set egress_delay [expr {612 + $::env(ECO_EGRESS_ALLOWANCE)}]
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -max $egress_delay [get_ports m_axis_tready]
+  set_output_delay {*}$outside -max $egress_delay \
+    [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
+  puts [format "eco func: egress maximum delays %.1f ps" $egress_delay]
 }
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]

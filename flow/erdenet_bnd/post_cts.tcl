@@ -21,16 +21,16 @@ proc new_buffer {name master x y} {
   return $buffer
 }
 
-# items: {iterm x} sorted by x; returns {buffer x}
-proc h_tree {name items y} {
+# items: {iterm x} sorted by x, leaf: pins on one leaf buffer; returns {buffer x}
+proc h_tree {name items y leaf} {
   set count [llength $items]
-  if {$count <= 2} {
+  if {$count <= $leaf} {
     set loads [lmap item $items { lindex $item 0 }]
     set xs [lmap item $items { lindex $item 1 }]
   } else {
     set half [expr {$count / 2}]
-    lassign [h_tree ${name}_0 [lrange $items 0 [expr {$half - 1}]] $y] left left_x
-    lassign [h_tree ${name}_1 [lrange $items $half end] $y] right right_x
+    lassign [h_tree ${name}_0 [lrange $items 0 [expr {$half - 1}]] $y $leaf] left left_x
+    lassign [h_tree ${name}_1 [lrange $items $half end] $y $leaf] right right_x
     set loads [list [$left findITerm A] [$right findITerm A]]
     set xs [list $left_x $right_x]
   }
@@ -56,7 +56,11 @@ proc group_tree {name master pin root_net rise} {
     set pin_y [$box yMax]
   }
   set items [lsort -integer -index 1 $items]
-  lassign [h_tree ${name}_clock [lsort -integer -index 1 $items] [expr {$pin_y + $rise * $micron}]] top
+  # A leaf between two partitions drove 29 um of wire to each pin and the partition's own wire behind it, which the
+  # partition times from an ideal pin. In flat timing at SS the first buffer inside saw 74 ps of slew. Each partition
+  # pin has a leaf of its own above it.
+  set leaf [expr {$master eq "bnd_channel" ? 1 : 2}]
+  lassign [h_tree ${name}_clock $items [expr {$pin_y + $rise * $micron}] $leaf] top
   set root_driver [lindex [lmap iterm [$root_net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
   if {$root_driver ne ""} {
     lassign [$root_driver getLocation] x y

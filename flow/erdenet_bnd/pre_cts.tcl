@@ -48,7 +48,10 @@ proc root_mux {port_name x y} {
     set driver [driver_of [$iterm getNet]]
     if {$driver eq "" || ![string match AND2* [[$driver getMaster] getName]]} continue
     set inputs [lmap pin [$driver getITerms] { if {![$pin isInputSignal]} continue; $pin getNet }]
-    if {$scan_mode in $inputs} { set scan_input $iterm }
+    if {$scan_mode in $inputs} {
+      set scan_input $iterm
+      set old_gate $driver
+    }
   }
   if {$scan_input eq ""} {
     utl::error FLW 9232 "no scan_clk gate found at the inputs of [$mux getName]"
@@ -63,6 +66,11 @@ proc root_mux {port_name x y} {
   [$gate findITerm Y] connect $net
   $scan_input disconnect
   $scan_input connect $net
+  set old_net [[$old_gate findITerm Y] getNet]
+  if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    odb::dbInst_destroy $old_gate
+    odb::dbNet_destroy $old_net
+  }
   $gate setLocation [expr {$x - int(1.0 * $micron)}] $y
   $gate setPlacementStatus PLACED
   utl::info FLW 9233 "$port_name root [$mux getName] moved to ([expr {$x / $micron}], [expr {$y / $micron}]) um with its own scan gate"
@@ -138,7 +146,10 @@ foreach inst [$block getInsts] {
 }
 
 # buffers of the old scan_clk net that drive nothing now
+# The old scan gates went with their multiplexer inputs. Left in place, the placer's buffers that fed them ran 180 um
+# beside the partitions' scan_clk trunk, with 7 ps too much slew at SS and coupling onto the trunk.
 set removed 1
+set unused 0
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
@@ -149,8 +160,10 @@ while {$removed} {
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
     incr removed
+    incr unused
   }
 }
+utl::info FLW 9237 "$unused buffers that drove nothing removed"
 utl::info FLW 9234 "[llength $::macro_clock_pins] macro clock pins off their nets until the register tree is built"
 
 # register tree
