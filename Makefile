@@ -229,6 +229,29 @@ $(CHANNEL_KEYS)/abstract.done: $(CHANNEL_KEYS)/abstract.key $(CHANNEL_KEYS)/fina
 	  $(call CHANNEL_VIEW,slow) && $(call CHANNEL_VIEW,typ) && $(call CHANNEL_VIEW,fast) && \
 	  mv $(CHANNEL_ABSTRACT)/new/* $(CHANNEL_ABSTRACT)/ && rmdir $(CHANNEL_ABSTRACT)/new)
 
+# shift timing views of the routed partition, one corner a session
+# In shift the receive registers hang on the partition's scan_clk pin through its clock mux, which the func views do
+# not show. The top's ECO repairs shift's hold on these views.
+CHANNEL_SHIFT_VIEWS := $(abspath $(CHANNEL))/shift_views
+
+$(CHANNEL_KEYS)/shift_views.key: $(CHANNEL_KEYS)/final.key FORCE
+	$(call content_key,$< flow/common/abstract.tcl constraints/bnd_channel.shift.sdc,)
+
+CHANNEL_SHIFT_VIEW = ( cd $(CHANNEL_RESULTS) && FLOW_HOME=$(FLOW_HOME) ABSTRACT_VARS=$(abspath $(CHANNEL_VARS)) \
+  ABSTRACT_SDC=$(abspath constraints/bnd_channel.shift.sdc) ABSTRACT_NAME=bnd_channel \
+  ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef \
+  ABSTRACT_OUT=$(CHANNEL_SHIFT_VIEWS)/new ABSTRACT_CORNER=$(1) openroad -exit -no_init -threads $(NUM_CORES) \
+  -log $(abspath $(CHANNEL_LOGS))/shift_view_$(1).log $(abspath flow/common/abstract.tcl) )
+
+$(CHANNEL_KEYS)/shift_views.done: $(CHANNEL_KEYS)/shift_views.key $(CHANNEL_KEYS)/final.done
+	$(call locked_stage,$(CHANNEL_SHIFT_VIEWS)/bnd_channel_fast.lib,$(ORFS_CHANNEL) vars > /dev/null && \
+	  rm -rf $(CHANNEL_SHIFT_VIEWS)/new && mkdir -p $(CHANNEL_SHIFT_VIEWS)/new && \
+	  $(call CHANNEL_SHIFT_VIEW,slow) && $(call CHANNEL_SHIFT_VIEW,fast) && \
+	  mv $(CHANNEL_SHIFT_VIEWS)/new/* $(CHANNEL_SHIFT_VIEWS)/ && rmdir $(CHANNEL_SHIFT_VIEWS)/new)
+
+.PHONY: shift-views-bnd_channel
+shift-views-bnd_channel: $(CHANNEL_KEYS)/shift_views.done
+
 # timing views of the placed partition, ideal clocks and estimated wires, for the top's early check
 CHANNEL_PLACED_VIEWS := $(abspath $(CHANNEL))/views_placed
 

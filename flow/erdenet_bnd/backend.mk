@@ -104,14 +104,16 @@ $(TOP_BE_KEYS)/route.done: $(TOP_BE_KEYS)/route.key $(TOP_BE_KEYS)/grt.done $(ca
 TOP_BE_EXTRACT = EXTRACT_IN=$(1).odb EXTRACT_SPEF=$(abspath $(TOP_BE_RESULTS))/$(1).spef \
   $(call TOP_BE_RUN,flow/common/extract.tcl,$(1)_extract)
 # mode, database in, database out, parasitics
+# The shift round reads the partition's shift views, on which its receive registers hang on its scan_clk pin.
 TOP_BE_ECO = ECO_MODE=$(1) ECO_IN=$(2).odb ECO_OUT=$(3).odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/$(4).spef \
-  $(call TOP_BE_RUN,flow/erdenet_bnd/eco.tcl,5_3_eco_$(1))
+  $(TOP_BE_ORFS) $(if $(filter shift,$(1)),CHANNEL_ABSTRACT=$(TOP_SHIFT_VIEWS_DIR)) run \
+  RUN_SCRIPT=$(CURDIR)/flow/erdenet_bnd/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_$(1)
 
-$(TOP_BE_KEYS)/eco_rounds.key: $(TOP_BE_KEYS)/route.key .top-force
-	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco.tcl eco_clock.tcl clock_figures.tcl) flow/common/extract.tcl,\
-	  $(call top_be_settings,eco,fill))
+$(TOP_BE_KEYS)/eco_rounds.key: $(TOP_BE_KEYS)/route.key .top-force $(TOP_SHIFT_VIEWS_TARGET)
+	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco.tcl eco_clock.tcl clock_figures.tcl) flow/common/extract.tcl \
+	  $(TOP_SHIFT_VIEWS),$(call top_be_settings,eco,fill))
 
-$(TOP_BE_KEYS)/eco_rounds.done: $(TOP_BE_KEYS)/eco_rounds.key $(TOP_BE_KEYS)/route.done \
+$(TOP_BE_KEYS)/eco_rounds.done: $(TOP_BE_KEYS)/eco_rounds.key $(TOP_BE_KEYS)/route.done $(TOP_SHIFT_VIEWS_TARGET) \
   $(call top_be_redo_if_missing,5_3_eco_rounds.odb)
 	$(call top_be_stage,$(TOP_BE_RESULTS)/5_3_eco_rounds.odb,\
 	  rm -f $(TOP_BE_RESULTS)/5_3_* $(TOP_BE_RESULTS)/6_* && \

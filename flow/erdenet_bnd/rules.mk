@@ -27,9 +27,17 @@ TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 TOP_SDC = constraints/erdenet_bnd.func.sdc constraints/erdenet_bnd.shift.sdc
 TOP_ABSTRACT = $(addprefix $(TOP_ABSTRACT_DIR)/,bnd_channel.lef bnd_channel_slow.lib bnd_channel_fast.lib)
 
+# the partition's shift views, for the ECO's shift round
+TOP_DEFAULT_SHIFT_VIEWS := $(CURDIR)/build/flow/bnd_channel/shift_views
+TOP_SHIFT_VIEWS_DIR ?= $(TOP_DEFAULT_SHIFT_VIEWS)
+TOP_SHIFT_VIEWS = $(addprefix $(TOP_SHIFT_VIEWS_DIR)/,bnd_channel_slow.lib bnd_channel_fast.lib)
+
 # Within the project's Makefile the partition's own target keeps its abstract up to date, unless a stand-in is named.
 ifeq ($(TOP_ABSTRACT_DIR)$(firstword $(MAKEFILE_LIST)),$(TOP_DEFAULT_ABSTRACT)Makefile)
 TOP_ABSTRACT_TARGET := abstract-bnd_channel
+endif
+ifeq ($(TOP_SHIFT_VIEWS_DIR)$(firstword $(MAKEFILE_LIST)),$(TOP_DEFAULT_SHIFT_VIEWS)Makefile)
+TOP_SHIFT_VIEWS_TARGET := shift-views-bnd_channel
 endif
 
 .PHONY: synth-erdenet_bnd floorplan-erdenet_bnd place-erdenet_bnd report-erdenet_bnd check-erdenet_bnd \
