@@ -216,18 +216,19 @@ $(CHANNEL_KEYS)/abstract.key: $(CHANNEL_KEYS)/final.key FORCE
 	$(call content_key,$< flow/common/abstract.tcl,)
 
 # The top balances its tree against these views, and the LEF carries the pins and the M6 supply pins. The views are
-# written beside the old ones and replace them once all three are done.
+# written beside the old ones and replace them once all are done.
+# corner, mode, folder, log stem
 CHANNEL_VIEW = ( cd $(CHANNEL_RESULTS) && FLOW_HOME=$(FLOW_HOME) ABSTRACT_VARS=$(abspath $(CHANNEL_VARS)) \
-  ABSTRACT_SDC=$(abspath constraints/bnd_channel.func.sdc) ABSTRACT_NAME=bnd_channel \
+  ABSTRACT_SDC=$(abspath constraints/bnd_channel.$(2).sdc) ABSTRACT_NAME=bnd_channel \
   ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef \
-  ABSTRACT_OUT=$(CHANNEL_ABSTRACT)/new ABSTRACT_CORNER=$(1) openroad -exit -no_init -threads $(NUM_CORES) \
-  -log $(abspath $(CHANNEL_LOGS))/abstract_$(1).log $(abspath flow/common/abstract.tcl) )
+  ABSTRACT_OUT=$(3)/new ABSTRACT_CORNER=$(1) openroad -exit -no_init -threads $(NUM_CORES) \
+  -log $(abspath $(CHANNEL_LOGS))/$(4)_$(1).log $(abspath flow/common/abstract.tcl) )
+# folder, mode, corners, log stem
+CHANNEL_VIEWS = $(ORFS_CHANNEL) vars > /dev/null && rm -rf $(1)/new && mkdir -p $(1)/new && \
+  $(foreach corner,$(3),$(call CHANNEL_VIEW,$(corner),$(2),$(1),$(4)) &&) mv $(1)/new/* $(1)/ && rmdir $(1)/new
 
 $(CHANNEL_KEYS)/abstract.done: $(CHANNEL_KEYS)/abstract.key $(CHANNEL_KEYS)/final.done
-	$(call locked_stage,$(CHANNEL_ABSTRACT)/bnd_channel_fast.lib,$(ORFS_CHANNEL) vars > /dev/null && \
-	  rm -rf $(CHANNEL_ABSTRACT)/new && mkdir -p $(CHANNEL_ABSTRACT)/new && \
-	  $(call CHANNEL_VIEW,slow) && $(call CHANNEL_VIEW,typ) && $(call CHANNEL_VIEW,fast) && \
-	  mv $(CHANNEL_ABSTRACT)/new/* $(CHANNEL_ABSTRACT)/ && rmdir $(CHANNEL_ABSTRACT)/new)
+	$(call locked_stage,$(CHANNEL_ABSTRACT)/bnd_channel_fast.lib,$(call CHANNEL_VIEWS,$(CHANNEL_ABSTRACT),func,slow typ fast,abstract))
 
 # shift timing views of the routed partition, one corner a session
 # In shift the receive registers hang on the partition's scan_clk pin through its clock mux, which the func views do
@@ -237,17 +238,8 @@ CHANNEL_SHIFT_VIEWS := $(abspath $(CHANNEL))/shift_views
 $(CHANNEL_KEYS)/shift_views.key: $(CHANNEL_KEYS)/final.key FORCE
 	$(call content_key,$< flow/common/abstract.tcl constraints/bnd_channel.shift.sdc,)
 
-CHANNEL_SHIFT_VIEW = ( cd $(CHANNEL_RESULTS) && FLOW_HOME=$(FLOW_HOME) ABSTRACT_VARS=$(abspath $(CHANNEL_VARS)) \
-  ABSTRACT_SDC=$(abspath constraints/bnd_channel.shift.sdc) ABSTRACT_NAME=bnd_channel \
-  ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef \
-  ABSTRACT_OUT=$(CHANNEL_SHIFT_VIEWS)/new ABSTRACT_CORNER=$(1) openroad -exit -no_init -threads $(NUM_CORES) \
-  -log $(abspath $(CHANNEL_LOGS))/shift_view_$(1).log $(abspath flow/common/abstract.tcl) )
-
 $(CHANNEL_KEYS)/shift_views.done: $(CHANNEL_KEYS)/shift_views.key $(CHANNEL_KEYS)/final.done
-	$(call locked_stage,$(CHANNEL_SHIFT_VIEWS)/bnd_channel_fast.lib,$(ORFS_CHANNEL) vars > /dev/null && \
-	  rm -rf $(CHANNEL_SHIFT_VIEWS)/new && mkdir -p $(CHANNEL_SHIFT_VIEWS)/new && \
-	  $(call CHANNEL_SHIFT_VIEW,slow) && $(call CHANNEL_SHIFT_VIEW,fast) && \
-	  mv $(CHANNEL_SHIFT_VIEWS)/new/* $(CHANNEL_SHIFT_VIEWS)/ && rmdir $(CHANNEL_SHIFT_VIEWS)/new)
+	$(call locked_stage,$(CHANNEL_SHIFT_VIEWS)/bnd_channel_fast.lib,$(call CHANNEL_VIEWS,$(CHANNEL_SHIFT_VIEWS),shift,slow fast,shift_view))
 
 .PHONY: shift-views-bnd_channel
 shift-views-bnd_channel: $(CHANNEL_KEYS)/shift_views.done
