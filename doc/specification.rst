@@ -367,7 +367,8 @@ mean arrival.
 
 ``rx_fclk{c}`` runs from its pin through one input buffer to partition *c*'s pin, 5 um away. Inside, the mux and a spine
 along the middle capture row reach the 72 capture flops, and delay cells go on the data where the clock path is longer.
-``ring_clk`` and ``scan_clk`` use ordinary trees. ``bnd_clock_gate`` serves the line registers, the head queues and the egress
+``ring_clk`` and ``scan_clk`` use ordinary trees. At the top, each partition's ``core_clk``, ``ring_clk`` and
+``scan_clk`` pin has a leaf buffer of its own above it. ``bnd_clock_gate`` serves the line registers, the head queues and the egress
 registers, with its test enable tied to ``scan_en``.
 
 Port budgets
@@ -406,6 +407,13 @@ Over the whole hierarchy the mean arrival of ``ring_clk`` is set by the partitio
 up to 180 ps ahead of the top's own ring registers, since those stand behind the delay buffers that align them with the
 core registers in ``shift``. The top's ECO therefore repairs the hold of ``ring_in_*`` against a minimum input delay
 lowered by the partitions' lead, measured on the routed tree.
+
+The top's own sessions time the partitions on their timing views, with the top's registers as the reference of the
+port budgets, where flat timing takes a partition register at the mean of the whole hierarchy. The ECO's func round
+therefore repairs the egress ports against their maximum delay plus 15 ps. In ``shift`` the partition's receive
+registers hang on its ``scan_clk`` pin through its mux, which its ``func`` view does not show, so the ECO's ``shift``
+round times the partition's ``shift`` views, and repairs the hold of ``rx_data*`` and ``rx_ctrl*`` against a minimum
+input delay lowered by 20 ps for the derates of the partition's own paths, which the views do not carry.
 
 Partition ports, derived from the top:
 

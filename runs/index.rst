@@ -172,6 +172,17 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - 0 router markers
      - 97,104 um2 with macros, 47.1%, 46,750 cells
      - Top third pass: ECO route, final database and sign-off
+   * - fourth pass from a clean checkout
+     - top
+     - 060c245 (tree), e56ee03 (ECO)
+     - tree, global and detailed route
+     - -20.5 / +155.9 (status, routed)
+     - -421.3
+     - -17.2 on ``core_clk``, -13.9 on ``ring_clk`` (status, routed)
+     - 0 (global route)
+     - 0 router markers
+     - 97,033 um2 with macros, 47.0%, 46,234 cells
+     - Top fourth pass from a clean checkout
    * - make signoff from a clean checkout, partition steps
      - partition
      - d2f8eee (flow), 20880d7 (sign-off steps)

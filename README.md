@@ -15,7 +15,9 @@ fresh clone with an empty build folder rebuilds it to identical views, netlist, 
 reached its final database and GDS with 0 router markers. Flat timing of the whole hierarchy on it misses by 12.0 ps of
 setup at SS at the `m_axis_tready` port and by 14.4 ps (SS) and 38.4 ps (FF) of hold in shift at the ingress ports,
 and passes everything else (the previous pass missed by 81.6 ps of setup and 65.2 ps of hold); its sign-off run had not ended when these figures were written, after 2 h 54 min, and so far fails only on that setup path, by 1.6 ps on the partition's timing views.
-The RTL of both levels is frozen at commit 00d6b5e.
+A fourth pass of the top, in a clean checkout with the fixes of commits 060c245 and e56ee03 for those misses, is
+routed with 0 router markers (record Top fourth pass from a clean checkout); its ECO, final database and sign-off are
+to come. The RTL of both levels is frozen at commit 00d6b5e.
 
 ## Targets and results
 
@@ -39,6 +41,7 @@ partition's timing view and the SRAM's typical view and are estimates.
 | ingress bit skew and capture spread, final top with the partitions | ±100 ps, 80 ps | +5.6 to +75.2 ps at SS, -14.3 to +25.1 ps at FF, spread 3.8 ps, all eight channels | own ingress check, top third pass, final, a3e1dbb |
 | top placed WNS, `core_clk` at SS | within 5% (-47 ps) | +32.6 ps (worst path +19.7 ps at the ingress ports) | top second route, placement, 802194a |
 | top WNS after global route, `core_clk` at SS | met | +1.6 ps setup, -2.4 ps hold (the stage's repair; its status session, routed again, reads -21.3 and -23.5 ps) | top second route, 802194a |
+| top fourth pass from a clean checkout, routed status at SS | met | setup -20.5 ps (TNS -421.3 ps), hold -17.2 ps `core_clk`, -13.9 ps `ring_clk` (before the ECO; 0 router markers, 2 h 26 min at 12 threads) | top fourth pass, route, tree 060c245 |
 | top third route, status at SS | met | setup -59.4 ps, hold -18.8 ps `core_clk`, -13.0 ps `ring_clk` (before the ECO; 0 router markers) | top third route, tree b631f3a, status fixed 3efa380 |
 | whole-hierarchy `core_clk` skew, estimated before the ECO | at most 100 ps | 82.1 ps at SS, 74.0 ps at FF (partition pins plus the middle of their views' insertion) | top third route, b631f3a |
 | top final timing, flat over the hierarchy | met | SS func: **setup -12.0 ps** on 20 endpoints (`m_axis_tready` to the egress group select registers, whose input delay counts from a partition register at the flat mean), hold +27.0 ps; FF func: passes; shift: hold **-14.4 ps** at SS and **-38.4 ps** at FF (577 endpoints, `rx_data` to the partitions' capture flops, which in shift hang on the partitions' `scan_clk` pins 42 ps after their `core_clk` pins) | own flat check, top third pass, final, a3e1dbb |
@@ -68,15 +71,20 @@ database had not ended when these figures were written, after 2 h 54 min and so 
 14.4 ps (SS) and 38.4 ps (FF) of hold in shift from `rx_data` to the partitions' capture flops. Those flops hang in
 shift on the partitions' `scan_clk` pins, which arrive 42 ps after their `core_clk` pins since the ECO's func round
 put a repeater on a branch of `scan_clk` beside its trunk (9.3 fF of coupling, 18 ps at the trunk's output wire); the
-flow's shift sessions give the `rx_fclk` ports `scan_clk` without latency and so do not time these paths. The ECO's
+flow's shift sessions gave the `rx_fclk` ports `scan_clk` without latency and so did not time these paths. The ECO's
 clock round now times its change before committing to it (commit 78efc88), and the ECO rounds keep the clock networks
-of both modes from their repair (commit b3b99e2); on this pass's routed database a trial of the rounds leaves the
-`scan_clk` pins 16.2 ps after the `core_clk` pins at SS, and one pin of a `scan_clk` branch 7 ps over the slew limit at
-SS, which the tree stage does not yet size. The flow's view of the ingress paths in shift is not changed. The top's steps of
-`make signoff` from a clean checkout are open: a clean clone has the partition's steps done and the top's synthesis
-and placement, and since commit 6b120c3 the top's placement key holds the partition's timing views, so a clean
-checkout places the top on the final views, where this pass's placed database came from the views before the
-partition's last ECO. The sign-off command's well check at the top takes its
+of both modes from their repair (commit b3b99e2). The tree stage now removes the old scan gates of the root
+multiplexers, whose placer buffers ran beside the `scan_clk` trunk with one pin 7 ps over the slew limit, and gives
+each partition clock pin a leaf buffer of its own (commit 060c245). The ECO's func round repairs the egress ports
+against their budget plus 15 ps, and its shift round times the partition's shift views, on which the capture flops
+hang on the `scan_clk` pin, with 20 ps taken from the receive ports' minimum delay (commit e56ee03); both rounds ran in
+a trial on the third pass's data. On the third pass's final database flat timing also shows that moving the
+`scan_clk` pins can't clear the ingress misses alone: at FF the hold of the receive pointers' synchronizers inside
+each partition, from its `scan_clk` tree to its `core_clk` tree, gains what the ingress paths lose, and the two sum to
+-13 to -18 ps (an ad hoc flat session, not committed). The top's steps of `make signoff` from a clean checkout are open: the clean clone has the partition's
+steps done, and the top's synthesis, placement, tree, global and detailed route on the new commits (record Top fourth
+pass from a clean checkout); its ECO rounds were under way when these figures were written, and the ECO's detailed
+route, the final database, the sign-off run, hand-off views, own checks and scan shift are to come. The sign-off command's well check at the top takes its
 taps from the top's database alone and so counts the partitions' n-wells as untapped (pending row with the reason
 `tool:`); the own check `scripts/well_taps.py`, which reads the taps of every level from the merged GDS, stands in.
 The top's own cell count (46,750 after its ECO) exceeds the plan's 21,000, mainly because the read tree is fully
@@ -90,13 +98,17 @@ flops in place (the partition's are read in place in the partition's own run, an
 `scan_out`); the shift bench's own per-chain queues are indexed inside a loop in the way that Verilator 5.046
 mishandled in a small test, so that part of it rests on its printed results; the partition ECO repairs only misses, so
 the 4 to 6 ps that flat timing takes from hold inside a block are left to the flat check; a detailed route of the top
-passes over the whole die, 115 minutes at 12 threads for the third route and 144 for the previous pass's ECO (28,439
-nets, peak 29.5 GB), so it must run alone and can't follow a rebuild from the tree inside one session; the ECO routes
+passes over the whole die, 115 minutes at 12 threads for the third route, 146 for the fourth and 144 for the second
+pass's ECO (28,439 nets, peak 29.5 GB), so it must run alone and can't follow a rebuild from the tree inside one session; the ECO routes
 again every net within 2 um of a changed cell (18,171 of 19,658 in the third pass's shift round), and its detailed
 route took 2 h 4 min at 12 threads with a peak of 25.9 GB; the ECO
 stage's status line gives 0 s as its time; a trial of the ECO rounds of commit b3b99e2 moved the `core_clk` and
 `ring_clk` pins 7.8 ps earlier at SS in the func round with no clock net changed, not explained; the ECO's
-`ring_in` hold allowance is the larger of the two corners' leads, so it over-repairs at FF; the tree stage balances
+`ring_in` hold allowance is the larger of the two corners' leads, so it over-repairs at FF; the ECO's egress (15 ps)
+and ingress (20 ps) allowances are fixed figures read on the third pass's final database, not measured on the
+database that they repair; the repair at global route spends most of its 54 min on one hold endpoint,
+`u_egress.consumed`, that it can't repair; the eight partitions' routed `core_clk` pins spread over 19.6 ps with a
+leaf buffer each; the tree stage balances
 branch means and leaves the registers of the cloned read-tree gates up to 43 ps after its target; the top's ring
 registers come 90 to 180 ps after the partitions' in func, behind the delay buffers that align them in shift; fill
 puts 3.56 million single and half-site fillers into the top, which slows every check of its layout; the status line of
@@ -117,6 +129,7 @@ needs the Debian package `rumur`.
 | `make signoff` | every level from its sources to GDS, then the sign-off command, the hand-off views and the project's own checks of both levels |
 | `make place-bnd_channel report-bnd_channel` | the partition through placement, with its report and picture |
 | `make abstract-bnd_channel` | the partition to GDS with its LEF and its slow, typical and fast timing views |
+| `make shift-views-bnd_channel` | the routed partition's slow and fast timing views in mode `shift`, which the top's ECO times in its shift round |
 | `make handoff-bnd_channel` | the partition's GDS, LEF, Liberty, netlist, SPEF and SDCs in `build/handoff` |
 | `make place-erdenet_bnd`, `make final-erdenet_bnd` | the top on the partition's abstract, through placement or to GDS, its ECO included (`make eco-rounds-erdenet_bnd` stops before the ECO's detailed route) |
 | `make handoff-erdenet_bnd` | the top's GDS, LEF, Liberty of each corner, netlist, SPEF and SDCs in `build/handoff` |
