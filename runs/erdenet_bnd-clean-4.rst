@@ -5,7 +5,8 @@ The top's back end in a clean clone of the repository, whose build folder began 
 by the content of its inputs: the partition's steps of ``make signoff`` (record Partition through make signoff from a
 clean checkout), the top's synthesis and its placement on the partition's final views were done before this record.
 Here the tree stage (commit 060c245) and global and detailed route ran with ``make cts-erdenet_bnd``,
-``grt-erdenet_bnd`` and ``route-erdenet_bnd`` at 12 threads, and then the ECO's rounds of commit e56ee03. Timing is at
+``grt-erdenet_bnd`` and ``route-erdenet_bnd`` at 12 threads, and then ``make eco-rounds-erdenet_bnd`` with the ECO
+of commit e56ee03 and the partition's shift views (``make shift-views-bnd_channel``). Timing is at
 SS in mode ``func`` unless a corner or mode is named.
 
 .. image:: pictures/erdenet_bnd-route-4.png
@@ -141,8 +142,38 @@ three groups to one edge. The eight routed ``core_clk`` pins spread over 19.6 ps
 ECO rounds
 ----------
 
-``make eco-rounds-erdenet_bnd`` started on the routed database at 05:02 and was under way when this record was
-written.
+``make eco-rounds-erdenet_bnd`` ran on the routed database in 36 min: extraction, the clock round, the shift round on
+the partition's shift views and the func round, each on the extracted parasitics with the nets that it changed
+estimated from placement. The rounds' own readings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before
+     - after
+     - changes
+   * - clock
+     - partitions' pins in shift at SS: ``core_clk`` 324.4 ps, ``ring_clk`` 322.4 ps, ``scan_clk`` 352.8 ps
+     - 303.0, 300.6 and 310.5 ps (FF: 207.0, 203.4 and 218.5 ps)
+     - 1, 1 and 2 delay buffers out of the trunks' chains
+   * - shift, receive ports 20 ps earlier
+     - hold -24.6 ps
+     - hold +10.0 ps
+     - 280 hold buffers for 1,028 endpoints
+   * - func, egress budgets 627 ps
+     - setup -132.8 ps, hold -113.4 ps, 54 slew and capacitance violations
+     - setup +0.9 ps, hold +7.1 ps, 0 violations
+     - 266 buffers in 190 nets for slew, 46 cells resized and 4 buffers for setup, one delay cell ahead of
+       ``u_egress.consumed``
+
+The clock round measured the partitions' registers at 495.6 ps at SS in shift (their pins plus the middle of their
+views' insertion) against the top's 484.0 ps, and took one delay buffer out of the chain ahead of the partitions'
+``core_clk`` trunk. Its nearest count for the ``scan_clk`` trunk leaves those pins 7.5 ps after the ``core_clk`` pins
+at SS and 11.5 ps at FF. The clock nets of both modes had no slew or capacitance violation at either corner, where the
+third pass's rounds had found one ``scan_clk`` branch pin 7.0 ps over at SS. The shift round marked 15,850 nets to
+route again (14,011 of them beside changed cells) and the func round 12,650 (11,023 beside changed cells); the ECO's
+detailed route of them is the next stage.
 
 Trials of the new ECO code
 --------------------------
@@ -183,8 +214,8 @@ from the partition's ``scan_clk`` tree to its ``core_clk`` tree:
 
 Moving the partition's ``scan_clk`` pin earlier gains the ingress paths what it takes from the synchronizers, so the
 sum stays, and no alignment of the pins clears both. The partition alone reads the synchronizer path at +14.0 ps at FF
-in shift. The ECO's shift round on the shift views repairs the ingress side with delay on the receive nets at the top;
-its figures are to come with the ECO.
+in shift. The ECO's shift round on the shift views repairs the ingress side with delay on the receive nets at the top,
+which flat timing of this pass's final database is to confirm.
 
 Not run
 -------

@@ -175,10 +175,10 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
    * - fourth pass from a clean checkout
      - top
      - 060c245 (tree), e56ee03 (ECO)
-     - tree, global and detailed route
-     - -20.5 / +155.9 (status, routed)
+     - tree, global and detailed route, ECO rounds
+     - -20.5 / +155.9 (status, routed); +0.9 (ECO rounds)
      - -421.3
-     - -17.2 on ``core_clk``, -13.9 on ``ring_clk`` (status, routed)
+     - -17.2 on ``core_clk``, -13.9 on ``ring_clk`` (status, routed); +7.1 func, +10.0 shift (ECO rounds)
      - 0 (global route)
      - 0 router markers
      - 97,033 um2 with macros, 47.0%, 46,234 cells

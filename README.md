@@ -16,7 +16,8 @@ reached its final database and GDS with 0 router markers. Flat timing of the who
 setup at SS at the `m_axis_tready` port and by 14.4 ps (SS) and 38.4 ps (FF) of hold in shift at the ingress ports,
 and passes everything else (the previous pass missed by 81.6 ps of setup and 65.2 ps of hold); its sign-off run had not ended when these figures were written, after 2 h 54 min, and so far fails only on that setup path, by 1.6 ps on the partition's timing views.
 A fourth pass of the top, in a clean checkout with the fixes of commits 060c245 and e56ee03 for those misses, is
-routed with 0 router markers (record Top fourth pass from a clean checkout); its ECO, final database and sign-off are
+routed with 0 router markers and through its ECO rounds, which end at setup +0.9 ps and hold +7.1 ps on their own
+reading (record Top fourth pass from a clean checkout); the ECO's detailed route, the final database and sign-off are
 to come. The RTL of both levels is frozen at commit 00d6b5e.
 
 ## Targets and results
@@ -42,6 +43,7 @@ partition's timing view and the SRAM's typical view and are estimates.
 | top placed WNS, `core_clk` at SS | within 5% (-47 ps) | +32.6 ps (worst path +19.7 ps at the ingress ports) | top second route, placement, 802194a |
 | top WNS after global route, `core_clk` at SS | met | +1.6 ps setup, -2.4 ps hold (the stage's repair; its status session, routed again, reads -21.3 and -23.5 ps) | top second route, 802194a |
 | top fourth pass from a clean checkout, routed status at SS | met | setup -20.5 ps (TNS -421.3 ps), hold -17.2 ps `core_clk`, -13.9 ps `ring_clk` (before the ECO; 0 router markers, 2 h 26 min at 12 threads) | top fourth pass, route, tree 060c245 |
+| top fourth pass, ECO rounds before their detailed route | met | setup +0.9 ps (egress against 627 ps), hold +7.1 ps in func, +10.0 ps in shift on the partition's shift views with the receive ports 20 ps earlier (the rounds' own sessions, placement estimates on the changed nets) | top fourth pass, ECO rounds, e56ee03 |
 | top third route, status at SS | met | setup -59.4 ps, hold -18.8 ps `core_clk`, -13.0 ps `ring_clk` (before the ECO; 0 router markers) | top third route, tree b631f3a, status fixed 3efa380 |
 | whole-hierarchy `core_clk` skew, estimated before the ECO | at most 100 ps | 82.1 ps at SS, 74.0 ps at FF (partition pins plus the middle of their views' insertion) | top third route, b631f3a |
 | top final timing, flat over the hierarchy | met | SS func: **setup -12.0 ps** on 20 endpoints (`m_axis_tready` to the egress group select registers, whose input delay counts from a partition register at the flat mean), hold +27.0 ps; FF func: passes; shift: hold **-14.4 ps** at SS and **-38.4 ps** at FF (577 endpoints, `rx_data` to the partitions' capture flops, which in shift hang on the partitions' `scan_clk` pins 42 ps after their `core_clk` pins) | own flat check, top third pass, final, a3e1dbb |
@@ -83,8 +85,8 @@ a trial on the third pass's data. On the third pass's final database flat timing
 each partition, from its `scan_clk` tree to its `core_clk` tree, gains what the ingress paths lose, and the two sum to
 -13 to -18 ps (an ad hoc flat session, not committed). The top's steps of `make signoff` from a clean checkout are open: the clean clone has the partition's
 steps done, and the top's synthesis, placement, tree, global and detailed route on the new commits (record Top fourth
-pass from a clean checkout); its ECO rounds were under way when these figures were written, and the ECO's detailed
-route, the final database, the sign-off run, hand-off views, own checks and scan shift are to come. The sign-off command's well check at the top takes its
+pass from a clean checkout) and its ECO rounds; the ECO's detailed route, the final database, the sign-off run,
+hand-off views, own checks and scan shift are to come. The sign-off command's well check at the top takes its
 taps from the top's database alone and so counts the partitions' n-wells as untapped (pending row with the reason
 `tool:`); the own check `scripts/well_taps.py`, which reads the taps of every level from the merged GDS, stands in.
 The top's own cell count (46,750 after its ECO) exceeds the plan's 21,000, mainly because the read tree is fully
