@@ -124,12 +124,14 @@ $(TOP_BE_KEYS)/eco_rounds.done: $(TOP_BE_KEYS)/eco_rounds.key $(TOP_BE_KEYS)/rou
 	  $(call TOP_BE_ECO,func,5_3_eco_shift,5_3_eco_rounds,5_2_route))
 
 $(TOP_BE_KEYS)/eco.key: $(TOP_BE_KEYS)/eco_rounds.key .top-force
-	$(call top_be_key,$< flow/erdenet_bnd/eco_route.tcl,)
+	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco_route.tcl eco_route.sh),)
 
 $(TOP_BE_KEYS)/eco.done: $(TOP_BE_KEYS)/eco.key $(TOP_BE_KEYS)/eco_rounds.done $(call top_be_redo_if_missing,5_3_eco.odb)
 	$(call top_be_stage,$(TOP_BE_RESULTS)/5_3_eco.odb,\
 	  rm -f $(TOP_BE_RESULTS)/5_3_eco.* $(TOP_BE_RESULTS)/6_* && \
-	  ECO_IN=5_3_eco_rounds.odb ECO_OUT=5_3_eco.odb $(call TOP_BE_RUN,flow/erdenet_bnd/eco_route.tcl,5_3_eco_route) && \
+	  ECO_IN=5_3_eco_rounds.odb ECO_OUT=5_3_eco.odb ECO_ROUTE_LOG=$(TOP_BE_LOGS)/5_3_eco_route.log \
+	  ECO_ROUTE_PINS=$(TOP_BE_REPORTS)/5_3_eco_route_pins.txt \
+	  flow/erdenet_bnd/eco_route.sh $(call TOP_BE_RUN,flow/erdenet_bnd/eco_route.tcl,5_3_eco_route) && \
 	  cp $(TOP_BE_RESULTS)/5_1_grt.sdc $(TOP_BE_RESULTS)/5_3_eco.sdc && \
 	  $(call TOP_BE_STATUS,eco,5_3_eco.odb,5_3_eco.sdc,extraction,5_3_eco_shift.log 5_3_eco_func.log 5_3_eco_route.log))
 

@@ -339,17 +339,20 @@ foreach net [$block getNets] {
   incr touched
 }
 # A new or resized cell can leave a neighbour's pin without an access point for its old wires (DRT-1231 in the
-# partition's ECO, on a net that the repair had not touched), so the nets of every cell within 2 um of one are routed
-# again too. Clock nets (the ones kept from the repair) and the pins of macros keep their wires: a clock net routed
-# again would move the tree's arrivals that the round was judged on.
+# partition's ECO, on a net that the repair had not touched). The router chooses the access points of the cells that
+# stand side by side in one row together, so the nets of every cell within 2 um of a changed cell in its own row are
+# routed again too; flow/erdenet_bnd/eco_route.sh routes again the nets of any other pin that the router still finds
+# without an access point. A box of 2 um every way, 16 rows high, sent 14,011 and 11,023 nets beside changed cells
+# back to the router in the fourth pass's two rounds, whose detailed route then took longer than the first. Clock
+# nets (the ones kept from the repair) and the pins of macros keep their wires: a clock net routed again would move
+# the tree's arrivals that the round was judged on.
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} continue
   set box [$inst getBBox]
-  lappend changed [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lappend changed [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
 }
 set neighbours 0
 foreach inst [$block getInsts] {
@@ -357,7 +360,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach area $changed {
     lassign $area x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    # the same row: the boxes share more than an edge in y
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue

@@ -6,8 +6,30 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
 source $::env(FASTROUTE_TCL)
 
+# pins that an earlier try of the router found without an access point (flow/erdenet_bnd/eco_route.sh): their nets
+# are routed again
+set block [ord::get_db_block]
+set named 0
+if {[info exists ::env(ECO_ROUTE_PINS)] && [file exists $::env(ECO_ROUTE_PINS)]} {
+  set file [open $::env(ECO_ROUTE_PINS)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name eq ""} continue
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco route: pin $name named by an earlier try is not in the database"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr named
+    }
+  }
+  close $file
+}
+puts "eco route: $named nets of pins named by earlier tries routed again"
+
 set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
     incr unrouted

@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# flow/erdenet_bnd/eco_route.sh on stand-in router commands: two stops on DRT-1231 at new pins and then a route
+# passes with both pins handed on; a stop at a pin already named, a stop without DRT-1231 and too many tries fail.
+set -u
+script=$(cd "$(dirname "$0")/.." && pwd)/flow/erdenet_bnd/eco_route.sh
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+cd "$work"
+export ECO_ROUTE_LOG=$work/route.log ECO_ROUTE_PINS=$work/pins.txt
+failures=0
+expect() {  # expected exit status, name, stand-in router (shell text run with the try's number in $n)
+  local want=$1 name=$2 body=$3
+  printf '%s\n' '#!/usr/bin/env bash' 'n=$(( $(cat count 2>/dev/null || echo 0) + 1 )); echo $n > count' "$body" > router
+  chmod +x router; rm -f count
+  "$script" ./router > out.txt 2>&1
+  local got=$?
+  if [ "$got" -ne "$want" ]; then
+    echo "FAIL $name: exit $got, expected $want"; cat out.txt; failures=$((failures + 1))
+  else
+    echo "ok   $name: exit $got"
+  fi
+}
+stop='echo "[ERROR DRT-1231] Pin $1 does not have access point" > route.log; exit 1'
+expect 0 "two stops, then routed" "stop() { $stop; }
+case \$n in 1) stop u_a/A ;; 2) stop u_b/B ;; esac
+[ \"\$(sort pins.txt | tr '\n' ' ')\" = 'u_a/A u_b/B ' ] || exit 7
+echo routed > route.log"
+expect 1 "stop at a pin already named" "echo '[ERROR DRT-1231] Pin u_a/A does not have access point' > route.log; exit 1"
+expect 1 "stop without DRT-1231" "echo '[ERROR DRT-0073] No access point for u_a/A.' > route.log; exit 1"
+expect 1 "more stops than tries" "echo \"[ERROR DRT-1231] Pin u_\$n/A does not have access point\" > route.log; exit 1"
+[ "$failures" -eq 0 ] || { echo "eco route tries: $failures of 4 cases failed"; exit 1; }
+echo "eco route tries: 4 of 4 cases as expected"
