@@ -183,6 +183,17 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - 0 router markers
      - 97,033 um2 with macros, 47.0%, 46,234 cells
      - Top fourth pass from a clean checkout
+   * - fifth pass, clean checkout on a new machine
+     - both
+     - 997febf
+     - partition to sign-off; top through ECO rounds, ECO detailed route stopped once on DRT-1231 and running again
+     - partition +34.1 (sign-off); top -20.5 / +155.9 (status, routed), +0.9 (ECO rounds)
+     - top -421.3
+     - partition +6.5 FF; top -17.2 on ``core_clk`` (routed), +7.1 func, +10.0 shift (ECO rounds)
+     - 0 (global route)
+     - 0 router markers (route); ECO route not ended
+     - partition 21,145 cells; top 46,234 cells (routed)
+     - Top fifth pass from a clean checkout on a new machine
    * - make signoff from a clean checkout, partition steps
      - partition
      - d2f8eee (flow), 20880d7 (sign-off steps)

@@ -130,7 +130,7 @@ $(TOP_BE_KEYS)/eco.done: $(TOP_BE_KEYS)/eco.key $(TOP_BE_KEYS)/eco_rounds.done $
 	$(call top_be_stage,$(TOP_BE_RESULTS)/5_3_eco.odb,\
 	  rm -f $(TOP_BE_RESULTS)/5_3_eco.* $(TOP_BE_RESULTS)/6_* && \
 	  ECO_IN=5_3_eco_rounds.odb ECO_OUT=5_3_eco.odb ECO_ROUTE_LOG=$(TOP_BE_LOGS)/5_3_eco_route.log \
-	  ECO_ROUTE_PINS=$(TOP_BE_REPORTS)/5_3_eco_route_pins.txt \
+	  ECO_ROUTE_PINS=$(TOP_BE_REPORTS)/5_3_eco_route_pins.txt ECO_ROUTE_INPUT=$(TOP_BE_RESULTS)/5_3_eco_rounds.odb \
 	  flow/erdenet_bnd/eco_route.sh $(call TOP_BE_RUN,flow/erdenet_bnd/eco_route.tcl,5_3_eco_route) && \
 	  cp $(TOP_BE_RESULTS)/5_1_grt.sdc $(TOP_BE_RESULTS)/5_3_eco.sdc && \
 	  $(call TOP_BE_STATUS,eco,5_3_eco.odb,5_3_eco.sdc,extraction,5_3_eco_shift.log 5_3_eco_func.log 5_3_eco_route.log))

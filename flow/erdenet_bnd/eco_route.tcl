@@ -13,7 +13,7 @@ set named 0
 if {[info exists ::env(ECO_ROUTE_PINS)] && [file exists $::env(ECO_ROUTE_PINS)]} {
   set file [open $::env(ECO_ROUTE_PINS)]
   foreach name [split [string trim [read $file]] "\n"] {
-    if {$name eq ""} continue
+    if {$name eq "" || [string index $name 0] eq "#"} continue
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco route: pin $name named by an earlier try is not in the database"

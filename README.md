@@ -15,10 +15,17 @@ fresh clone with an empty build folder rebuilds it to identical views, netlist, 
 reached its final database and GDS with 0 router markers. Flat timing of the whole hierarchy on it misses by 12.0 ps of
 setup at SS at the `m_axis_tready` port and by 14.4 ps (SS) and 38.4 ps (FF) of hold in shift at the ingress ports,
 and passes everything else (the previous pass missed by 81.6 ps of setup and 65.2 ps of hold); its sign-off run had not ended when these figures were written, after 2 h 54 min, and so far fails only on that setup path, by 1.6 ps on the partition's timing views.
-A fourth pass of the top, in a clean checkout with the fixes of commits 060c245 and e56ee03 for those misses, is
+A fourth pass of the top, in a clean checkout with the fixes of commits 060c245 and e56ee03 for those misses, was
 routed with 0 router markers and through its ECO rounds, which end at setup +0.9 ps and hold +7.1 ps on their own
-reading (record Top fourth pass from a clean checkout); the ECO's detailed route, the final database and sign-off are
-to come. The RTL of both levels is frozen at commit 00d6b5e.
+reading (record Top fourth pass from a clean checkout). The machine and its build folders were then replaced, and a
+fifth pass rebuilt both levels from a clean checkout with an empty build folder at commit 997febf (record Top fifth
+pass from a clean checkout on a new machine): the partition again gives **SIGNOFF PASS** with the same figures, and the
+top repeats the fourth pass's status lines to the digit through its detailed route (1 h 28 min alone at 12 threads)
+and its ECO rounds, which now send 8,916 nets back to the router instead of about 28,500. The ECO's detailed route stopped after 67 minutes, in its third
+pass over the die, on a pin without an access point (DRT-1231), the scan enable pin of a register 1.6 um below and 1.1 um
+beside a new hold buffer, inside the fourth pass's box of 2 um but outside the row that the new rule takes; it was running again with that pin's net routed afresh when these figures were written, and
+the final database and the top's sign-off are to come. The RTL of both
+levels is frozen at commit 00d6b5e.
 
 ## Targets and results
 
@@ -42,7 +49,7 @@ partition's timing view and the SRAM's typical view and are estimates.
 | ingress bit skew and capture spread, final top with the partitions | ±100 ps, 80 ps | +5.6 to +75.2 ps at SS, -14.3 to +25.1 ps at FF, spread 3.8 ps, all eight channels | own ingress check, top third pass, final, a3e1dbb |
 | top placed WNS, `core_clk` at SS | within 5% (-47 ps) | +32.6 ps (worst path +19.7 ps at the ingress ports) | top second route, placement, 802194a |
 | top WNS after global route, `core_clk` at SS | met | +1.6 ps setup, -2.4 ps hold (the stage's repair; its status session, routed again, reads -21.3 and -23.5 ps) | top second route, 802194a |
-| top fourth pass from a clean checkout, routed status at SS | met | setup -20.5 ps (TNS -421.3 ps), hold -17.2 ps `core_clk`, -13.9 ps `ring_clk` (before the ECO; 0 router markers, 2 h 26 min at 12 threads) | top fourth pass, route, tree 060c245 |
+| top fourth pass from a clean checkout, routed status at SS | met | setup -20.5 ps (TNS -421.3 ps), hold -17.2 ps `core_clk`, -13.9 ps `ring_clk` (before the ECO; 0 router markers, 2 h 26 min at 12 threads); the fifth pass on a new machine gives the same line (1 h 28 min alone) | top fourth pass, route, tree 060c245; top fifth pass, 997febf |
 | top fourth pass, ECO rounds before their detailed route | met | setup +0.9 ps (egress against 627 ps), hold +7.1 ps in func, +10.0 ps in shift on the partition's shift views with the receive ports 20 ps earlier (the rounds' own sessions, placement estimates on the changed nets) | top fourth pass, ECO rounds, e56ee03 |
 | top third route, status at SS | met | setup -59.4 ps, hold -18.8 ps `core_clk`, -13.0 ps `ring_clk` (before the ECO; 0 router markers) | top third route, tree b631f3a, status fixed 3efa380 |
 | whole-hierarchy `core_clk` skew, estimated before the ECO | at most 100 ps | 82.1 ps at SS, 74.0 ps at FF (partition pins plus the middle of their views' insertion) | top third route, b631f3a |
@@ -51,7 +58,7 @@ partition's timing view and the SRAM's typical view and are estimates.
 | top size | 14,000 own plus about 7,000 egress FIFO | 46,750 cells after the ECO (45,598 routed, 30,462 after synthesis in the first pass) | top third pass, final, a3e1dbb |
 | static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top 1.75% on `VDD` in the flow's final report (its own supply points); sign-off's reading had not ended | partition third route, ECO 3280183; top third pass, final, a3e1dbb |
 | scan shift through every chain | every chain flushed | partition final netlist: 4 chains, 4,858 of 4,858 scan flops read in place; final top with the partitions: all 36 chains, the top's 11,217 scan flops read in place | partition from a clean checkout, simulation of 20880d7; top third pass, final, a3e1dbb |
-| sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv; again from a clean checkout, 27 checks passed, the same figures | partition third route, ECO 3280183, sign-off at 47e4e9c; clean checkout at 20880d7 |
+| sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv; again from a clean checkout, 27 checks passed, the same figures, and a third time on a new machine at 997febf | partition third route, ECO 3280183, sign-off at 47e4e9c; clean checkout at 20880d7 |
 | sign-off, top | SIGNOFF PASS | not signed off; the whole run on the third pass's final database had not ended when these figures were written, after 2 h 54 min: lock, size, design, structure, equiv, bench, coverage, placement, rtl, gatesim, mutants, crossings, power, parasitics, electrical, corners, grid, macros, ir and drc (428 windows) pass; lvs passes but for its wells item (pending row erdenet_bnd:lvs:wells, reason tool:, the same 1,576 n-wells); slack fails on one item, setup in func at SS by -1.6 ps at 1 of 27,928 endpoints (`m_axis_tready` to `u_egress.g_group[2].select_low[3]`), the path that flat timing reads at -12.0 ps; routing, clocks, sdc, constrained, exceptions, levels and record had not ended (pending row top_signoff) | top third pass, final, a3e1dbb, sign-off at a3e1dbb |
 
 ## What is closed and what is open
@@ -83,9 +90,10 @@ hang on the `scan_clk` pin, with 20 ps taken from the receive ports' minimum del
 a trial on the third pass's data. On the third pass's final database flat timing also shows that moving the
 `scan_clk` pins can't clear the ingress misses alone: at FF the hold of the receive pointers' synchronizers inside
 each partition, from its `scan_clk` tree to its `core_clk` tree, gains what the ingress paths lose, and the two sum to
--13 to -18 ps (an ad hoc flat session, not committed). The top's steps of `make signoff` from a clean checkout are open: the clean clone has the partition's
-steps done, and the top's synthesis, placement, tree, global and detailed route on the new commits (record Top fourth
-pass from a clean checkout) and its ECO rounds; the ECO's detailed route, the final database, the sign-off run,
+-13 to -18 ps (an ad hoc flat session, not committed). The top's steps of `make signoff` from a clean checkout are open: on the new machine the clean clone has the
+partition's steps done again, and the top's synthesis, placement, tree, global and detailed route and ECO rounds
+(record Top fifth pass from a clean checkout on a new machine); the ECO's detailed route, which stopped once on DRT-1231 and was running again
+when these figures were written, the final database, the sign-off run,
 hand-off views, own checks and scan shift are to come. The sign-off command's well check at the top takes its
 taps from the top's database alone and so counts the partitions' n-wells as untapped (pending row with the reason
 `tool:`); the own check `scripts/well_taps.py`, which reads the taps of every level from the merged GDS, stands in.
@@ -100,16 +108,18 @@ flops in place (the partition's are read in place in the partition's own run, an
 `scan_out`); the shift bench's own per-chain queues are indexed inside a loop in the way that Verilator 5.046
 mishandled in a small test, so that part of it rests on its printed results; the partition ECO repairs only misses, so
 the 4 to 6 ps that flat timing takes from hold inside a block are left to the flat check; a detailed route of the top
-passes over the whole die, 115 minutes at 12 threads for the third route, 146 for the fourth and 144 for the second
-pass's ECO (28,439 nets, peak 29.5 GB), so it must run alone and can't follow a rebuild from the tree inside one session; the ECO routes
-again every net within 2 um of a changed cell (18,171 of 19,658 in the third pass's shift round), and its detailed
-route took 2 h 4 min at 12 threads with a peak of 25.9 GB; the ECO
+passes over the whole die, 115 minutes at 12 threads for the third route, 146 for the fourth (88 alone on the machine
+in the fifth pass) and 144 for the second pass's ECO (28,439 nets, peak 29.5 GB), so that the top's whole `make
+signoff`, about 5 h of flow and a sign-off run of over 3 h, does not fit in one 8-hour session; the ECO's detailed
+route passes over the whole die too: with 8,916 nets to route in the fifth pass its first pass took 32 min and left
+21,074 violations, as many as a full route, so sending fewer nets back shortens it little; the ECO
 stage's status line gives 0 s as its time; a trial of the ECO rounds of commit b3b99e2 moved the `core_clk` and
 `ring_clk` pins 7.8 ps earlier at SS in the func round with no clock net changed, not explained; the ECO's
 `ring_in` hold allowance is the larger of the two corners' leads, so it over-repairs at FF; the ECO's egress (15 ps)
 and ingress (20 ps) allowances are fixed figures read on the third pass's final database, not measured on the
-database that they repair; the repair at global route spends most of its 54 min on one hold endpoint,
-`u_egress.consumed`, that it can't repair; the eight partitions' routed `core_clk` pins spread over 19.6 ps with a
+database that they repair; the repair at global route spends 510 of its 2,260 iterations, a little under a quarter of its 34 min of
+`repair_timing`, on one hold endpoint, `u_egress.consumed`, that it can't repair (the fourth pass's record put most of
+the stage's time there, which its log does not bear out); the eight partitions' routed `core_clk` pins spread over 19.6 ps with a
 leaf buffer each; the tree stage balances
 branch means and leaves the registers of the cloned read-tree gates up to 43 ps after its target; the top's ring
 registers come 90 to 180 ps after the partitions' in func, behind the delay buffers that align them in shift; fill
