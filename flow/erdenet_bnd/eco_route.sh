@@ -9,6 +9,9 @@
 # no pin that an earlier try had not named, fails, as do more than ECO_ROUTE_TRIES tries.
 # A stop can come an hour in, so the pins stay for a later run of the stage on the same database ECO_ROUTE_INPUT: the
 # list is kept only while the hash of that database, its first line, still matches.
+# Each try of the fifth pass stopped at other pins in the router's third pass (two tries, one pin and two, about an
+# hour each), so once the list names a pin, every try routes every signal net afresh but the clock nets
+# (ECO_ROUTE_EVERY_NET=1 for eco_route.tcl), as the full route does, which has never stopped on DRT-1231.
 set -u -o pipefail
 : "${ECO_ROUTE_LOG:?}" "${ECO_ROUTE_PINS:?}" "${ECO_ROUTE_INPUT:?}"
 tries=${ECO_ROUTE_TRIES:-4}
@@ -19,6 +22,12 @@ else
   echo "$input" > "$ECO_ROUTE_PINS"
 fi
 for ((try = 1; try <= tries; try++)); do
+  if [ "$(wc -l < "$ECO_ROUTE_PINS")" -gt 1 ]; then
+    export ECO_ROUTE_EVERY_NET=1
+    echo "eco route: try $try routes every signal net afresh but the clock nets"
+  else
+    export ECO_ROUTE_EVERY_NET=0
+  fi
   if "$@"; then
     echo "eco route: routed on try $try, $(($(wc -l < "$ECO_ROUTE_PINS") - 1)) pins named by earlier tries or runs"
     exit 0

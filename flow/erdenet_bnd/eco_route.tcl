@@ -28,6 +28,25 @@ if {[info exists ::env(ECO_ROUTE_PINS)] && [file exists $::env(ECO_ROUTE_PINS)]}
 }
 puts "eco route: $named nets of pins named by earlier tries routed again"
 
+# Once a try has stopped on DRT-1231, every later try routes every signal net afresh but the clock nets
+# (ECO_ROUTE_EVERY_NET from flow/erdenet_bnd/eco_route.sh). The stops come in the router's third pass, where it routes
+# again every net of a region with violations, at pins of nets that kept their wires (two tries of the fifth pass
+# stopped so, at one pin and at two; no full route of the top has); the ECO's rounds keep every net's global route, so
+# the router has guides for all of them. The clock nets keep their wires, since the rounds judged
+# the tree's arrivals on them.
+set afresh 0
+if {[info exists ::env(ECO_ROUTE_EVERY_NET)] && $::env(ECO_ROUTE_EVERY_NET)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getGuides]] == 0} {
+      error "eco route: net [$net getName] has no global route to route it afresh from"
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr afresh
+  }
+}
+puts "eco route: $afresh more nets routed afresh, every signal net but the clock nets"
+
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
