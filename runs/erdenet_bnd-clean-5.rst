@@ -100,10 +100,13 @@ The ECO's detailed route then had 8,916 nets to route, against about 28,500 in t
 ECO detailed route
 ------------------
 
-The first try ran from 11:56 with 12 threads. Pin access took 1 min 41 s and found every pin. The router's first pass
-over the die took 32 min and left 21,074 violations, as many as the full route's 19,635: with a third of the nets to
-route, the pass still works every region of the die, so sending fewer nets back shortens the ECO's route little. The
-second pass left 2,500. In the third pass, 67 minutes in, the router stopped:
+Incremental tries
+~~~~~~~~~~~~~~~~~
+
+The first try ran from 11:56 with 12 threads, on the script of commit 997febf. Pin access took 1 min 41 s and found
+every pin. The router's first pass over the die took 32 min and left 21,074 violations, as many as the full route's
+19,635: with a sixth of the die's nets to route, the pass still works every region of the die, so sending fewer nets back
+shortens the ECO's route little. The second pass left 2,500. In the third pass, 67 minutes in, the router stopped:
 
 .. code-block:: text
 
@@ -111,25 +114,163 @@ second pass left 2,500. In the third pass, 67 minutes in, the router stopped:
    eco route: try 1 stopped on DRT-1231 at 1 new pins: u_egress.g_group\[6\].g_entry\[4\].data\[17\]$_DFF_P_/SE
 
 The register (SDFHx1 at 431.8, 271.1 um) was not changed, and its net was not sent back. A session on the databases
-before and after the rounds (1 thread) finds three new hold buffers within 3 um of it: ``hold34684`` 1.6 um above it (six rows) and 1.1 um to its
-left, inside the fourth pass's box of 2 um but outside the row that this pass's rule takes, and ``hold34653`` and
-``hold34570`` two and nine rows up, 2.2 to 2.3 um to its left. The row rule thus left out a net that the box would
-have sent back; the box, on the other hand, sent back three times as many nets, and its first pass over the die in the
-fourth pass took about 50 min (on a machine whose other load that run did not record) against this pass's 32.
-``flow/erdenet_bnd/eco_route.sh`` then started its second try at 13:05 with that pin's net routed afresh (8,917 nets),
-which was running when this record was written; at the pace of the first try it would end near 14:35.
+before and after the rounds (1 thread) finds three new hold buffers within 3 um of it: ``hold34684`` 1.6 um above it
+(six rows) and 1.1 um to its left, inside the fourth pass's box of 2 um but outside the row that this pass's rule
+takes, and ``hold34653`` and ``hold34570`` two and nine rows up, 2.2 to 2.3 um to its left. A second try started at
+13:05 with that pin's net routed afresh and was stopped unfinished when the session ended.
 
-Since a stop can come an hour in, ``eco_route.sh`` now keeps the pins that a try has named for a later run of the
-stage on the same ECO database (commit after 997febf; the running try uses the script of 997febf, which starts its
-list afresh). A later session that finds this build folder and reruns the stage under the new script starts without
-the pin above and meets it again unless the list is given its first line by hand.
+The next session found the build folder in place. It gave the pin list the hash of the ECO rounds' database as its
+first line, so that the script of commit c370786 kept the pin, and ran ``make eco-erdenet_bnd TOP_BE_THREADS=12``
+from 13:57. Two more tries stopped the same way, each in the router's third pass and each at pins of nets that had
+kept their wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - nets to route
+     - first pass, violations
+     - second pass, violations
+     - stop in the third pass
+     - pins
+   * - 1, 13:57 to 14:55
+     - 8,917
+     - 26 min 51 s, 21,077
+     - 24 min 19 s, 2,497
+     - at 30 to 40%
+     - ``u_egress.g_group[1].g_entry[3].data[2]`` pin D (net ``tree_data[66]``, 7 pins), ``u_egress.g_group[2].g_pair[0].data[30]`` pin SI
+   * - 2, 14:56 to 15:46
+     - 8,919
+     - 21 min 12 s, 21,079
+     - 21 min 35 s, 2,491
+     - after 5 min 20 s
+     - ``g_head[2].u_queue.head[30]`` pin D
+
+A probe on the rounds' database (3 threads, not part of the flow) asked whether the ECO's pin access finds other
+access points than the full route had stored. It read each pin's preferred access point, ran ``pin_access`` and read
+them again: 3,570 of 164,803 pins changed, 3,504 of them on new cells, which had none stored, and only 3 on nets with
+wires (clock pins of three read tree registers). None of the four pins that stopped the router is among them. The
+router's source (``FlexDRWorker::initNet_term_helper``) stops with DRT-1231 when a pin that a net's wires end on
+inside a region has none of its access points inside that region; in the third pass the router routes again every
+net of a region with violations, kept wires included. The full routes of this pass and the fourth, with no wires
+kept, did not stop so.
+
+Commit 14ba6d1 therefore changes the retries: once a try has stopped on DRT-1231, every later try routes every signal
+net afresh from its global route, and only the clock nets keep their wires, since the rounds judged the tree's
+arrivals on them. The rounds keep every net's global route (56,538 nets, all with guides, read on the rounds'
+database). ``tests/eco_route_tries.sh`` checks which tries do so and fails on a copy of the script that never does.
+
+Every signal net afresh
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The third try ran from 15:53 to 17:25 (1 h 32 min, 12 threads, alone on the machine but for two short probes):
+
+.. code-block:: text
+
+   eco route: 4 pins kept from an earlier run on the same database
+   eco route: try 1 routes every signal net afresh but the clock nets
+   eco route: 4 nets of pins named by earlier tries routed again
+   eco route: 45493 more nets routed afresh, every signal net but the clock nets
+   eco route: 54413 nets to route
+   ...
+   eco route: routed on try 1, 4 pins named by earlier tries or runs
+
+The router's passes left 22,466, 3,254, 2,532, 70, 12, 10, 9, 9 and 0 violations (peak 26.1 GB); the full route had
+left 19,635, 2,411, 1,624, 62, 5, 4, 4 and 0. The stage's status line, from its own extraction:
+
+.. code-block:: text
+
+   route    setup core_clk -20.5 -421.3 rx_fclk0 156.2 ... ring_clk 4055.6 0.0  hold core_clk -17.2 -23.0 ... ring_clk -13.9 -58.4  drc 0  cells 46234
+   eco      setup core_clk -3.1 -3.1 rx_fclk0 48.3 0.0 rx_fclk1 48.4 0.0 rx_fclk2 57.9 ... rx_fclk7 55.5 0.0 ring_clk 3863.9 0.0  hold core_clk 2.7 0.0 ... ring_clk 15.3 0.0  drc 0  cells 47982  area 97231.5 um2 (47.1% with taps)
+
+The rounds had read setup +0.9 ps on placement estimates for the changed nets; with every net routed afresh the
+worst setup path misses by 3.1 ps. The receive clocks' setup slack fell from about 156 ps to 48 to 58 ps: the shift
+round had repaired hold at the partitions' ``rx_data`` pins (``rx_data and rx_ctrl minimum input delay -20.0 ps``,
+worst -24.6 ps at ``u_chan0/rx_data[55]``) with hold buffers in the receive data paths, which in ``func`` delay the
+data against its forwarded clock (see the ingress report below).
+
+Final database
+--------------
+
+``make final-erdenet_bnd TOP_BE_THREADS=12`` ran from 17:25 to 17:48 (fill, final database, DEF, netlist, SPEF, the
+merged GDS and the picture). The flow's final report gives static IR drop on ``VDD`` of 2.63% at SS (16.6 mV of
+0.63 V, total power 48.2 mW), against 1.75% in the third pass and the specification's 2% for the top; the sign-off's
+own reading is below. The GDS holds the partitions' layout merged in.
+
+.. image:: pictures/erdenet_bnd-final-5.png
+   :width: 700
+   :alt: final top of the fifth pass
+
+Own checks, scan shift and hand-off
+-----------------------------------
+
+``make -k own-checks-erdenet_bnd OWN_THREADS=2``, ``make handoff-erdenet_bnd`` and ``make scan-shift-erdenet_bnd`` ran
+beside the sign-off run on the final files of both levels:
+
+.. code-block:: text
+
+   flat_timing SS func   FAIL setup core_clk   WNS -3.1 TNS -18.9 ps, 7 negative, worst u_merge.expected[6]$_SDFFE_PP0P_/QN -> u_sequencer.packet_left[2]$_DFFE_PP_/D
+                         pass hold  all        WNS 28.3 ps
+   flat_timing FF func   pass setup all        WNS 92.9 ps
+                         FAIL hold  core_clk   WNS -4.0 TNS -7.5 ps, 4 negative, worst m_axis_tready -> u_egress.consumed$_DFF_P_/D
+   flat_timing SS shift  pass setup all WNS 3861.9 ps, pass hold all WNS 13.1 ps
+   flat_timing FF shift  FAIL hold  scan_clk   WNS -21.1 TNS -307.7 ps, 33 negative, worst u_chan0/u_ring_node.held_addr[0]$_SDFFE_PP0P_/QN -> u_chan0/u_ring_node.reg_addr[0]$_SDFFE_PP0P_/D
+   clock_tree SS func    core_clk insertion 522.1 ps (limit 595), skew 57.1 ps (limit 100), rx_fclk insertion at most 159.4 ps (limit 350): 0 failed
+   clock_tree FF func    core_clk insertion 365.9 ps, skew 62.1 ps, rx_fclk insertion at most 94.4 ps: 0 failed
+   ingress_report SS     FAIL data-to-clock skew on all eight channels, 68.7 to 186.3 ps (limit +-100); capture-clock spread 3.8 ps
+   ingress_report FF     pass data-to-clock skew 21.7 to 73.1 ps on all eight channels; capture-clock spread 3.8 ps
+   cell_mix              SLVT 5,758 of 47,958 cells (12.0%), 805.8 of 8,553.2 um2 (9.4%), limit 28%: 0 failed
+   well_taps             PASS 6,584 n-wells, all reach a tap
+   SCAN SHIFT PASS 36 chains, 2996 cycles; scan flops 11,217 of 11,217 read in place
+
+Against the third pass, flat timing has gone from -12.0 ps of setup to -3.1 ps at SS and from -38.4 ps of shift hold
+at FF (577 endpoints at the ingress ports) to -21.1 ps (33 endpoints inside the partitions), and the ingress ports'
+shift hold now passes. Two misses are new:
+
+- The ingress skew at SS, +5.6 to +75.2 ps in the third pass, is now up to +186.3 ps on every channel: the hold
+  buffers that the shift round put in the receive data paths delay the data against its forwarded clock in ``func``.
+  The shift hold of these ports and the ingress skew limit thus pull the same paths in opposite directions; the
+  repair belongs in the shift clocking of the capture flops, not in the data paths.
+- Shift hold at FF inside each partition, from registers of the ring node on the partition's ``ring_clk`` pin to
+  registers on its ``core_clk`` pin. A session on the flat design at FF in shift (2 threads, ``report_checks``) shows
+  ``u_chan0``'s ``ring_clk`` pin at 183.6 ps and its ``core_clk`` pin at 231.7 ps, and the capture register at
+  334.7 ps against the launch register's 221.0 ps. The partition's own shift timing passes (hold +9.1 ps at FF, its
+  worst path), since its shift constraints put one clock on its ``scan_clk``, ``core_clk`` and ``ring_clk`` ports with
+  the same arrival; the top's root multiplexers deliver ``scan_clk``
+  to the two pins 48 ps apart once the partition's real pin loads are seen, while the flow's clock report on the
+  partition's views reads the two pins' means 7 ps apart (204.5 and 197.4 ps).
+
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF each from its own session, netlist, SPEF, both SDC files) were
+written in 6 minutes.
 
 Not run
 -------
 
-The end of the ECO's detailed route, fill, the final database and GDS, the top's sign-off run, its hand-off views, the
-own checks and the scan shift simulation of the top had not run when this record was written. The top's whole chain
-from a clean checkout took 2 h 52 min to its ECO rounds on this machine (synthesis to placement 8 min, tree 6 min,
-global route 40 min, detailed route 1 h 28 min, ECO rounds 16 min, beside the partition's 62 min before them); with an
-ECO route of about 1.5 h, the final stage's 35 min and a sign-off run of over 3 h, a whole ``make signoff`` of both
-levels does not fit in one 8-hour session on this machine.
+The top's sign-off run (``signoff run signoff/erdenet_bnd.toml -j 10 --record``) started at 17:48 on the final
+database; its results are in the section below as far as they had come when this record was written. The ECO rounds
+were not run again on the final database for the misses above.
+
+Sign-off
+--------
+
+``signoff run signoff/erdenet_bnd.toml --out build/signoff_release/erdenet_bnd -j 10 --record`` (signoff 1.6d) started
+at 17:48 in the clean clone at commit 14ba6d1. When this record was written these groups had ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  structure    7 of 7 items passed, 74 s
+   PASS  coverage     4 of 4 items passed, 93 s
+   PASS  bench        25 of 25 items passed, 95 s
+   PASS  equiv        6 of 6 items passed, 103 s
+   PASS  gatesim      24 of 24 items passed, 252 s
+   PASS  rtl          7 of 7 items passed, 297 s
+   PASS  placement    4 of 4 items passed, 404 s
+   PASS  mutants      2 of 2 items passed, 407 s
+   PASS  grid         7 of 7 items passed, 1114 s
+   PASS  crossings    6 of 6 items passed, 1193 s
+
+The groups rebuilt, frozen and antenna do not apply. The others (among them slack, lvs, drc, ir, routing, clocks and
+record) were running; the top is not signed off.

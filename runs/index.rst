@@ -185,14 +185,14 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - Top fourth pass from a clean checkout
    * - fifth pass, clean checkout on a new machine
      - both
-     - 997febf
-     - partition to sign-off; top through ECO rounds, ECO detailed route stopped once on DRT-1231 and running again
-     - partition +34.1 (sign-off); top -20.5 / +155.9 (status, routed), +0.9 (ECO rounds)
-     - top -421.3
-     - partition +6.5 FF; top -17.2 on ``core_clk`` (routed), +7.1 func, +10.0 shift (ECO rounds)
+     - 997febf (flow), 14ba6d1 (ECO route)
+     - partition to sign-off; top through ECO rounds, ECO route (three incremental tries stopped on DRT-1231, then every signal net afresh), final database, own checks, scan shift, hand-off, sign-off started
+     - partition +34.1 (sign-off); top -3.1 / +48.3 (status), -3.1 / +31.0 (flat)
+     - top -18.9 (flat, 7 endpoints)
+     - partition +6.5 FF; top +2.7 on ``core_clk`` (status), flat -4.0 FF func, -21.1 FF shift
      - 0 (global route)
-     - 0 router markers (route); ECO route not ended
-     - partition 21,145 cells; top 46,234 cells (routed)
+     - 0 router markers (route and ECO route)
+     - partition 21,145 cells; top 97,232 um2 with macros, 47.1%, 47,982 cells
      - Top fifth pass from a clean checkout on a new machine
    * - make signoff from a clean checkout, partition steps
      - partition

@@ -5,26 +5,25 @@ Erdenet-BND is the packet bonding reassembler of a 400G bonding chip. It receive
 256 x 256 SRAMs, and sends the packets in sequence-tag order on one 512-bit AXI4-Stream egress. It is built in ASAP7 at
 1,062.5 MHz as eight hardened channel partitions (`bnd_channel`) under one top (`erdenet_bnd`).
 
-<img src="runs/pictures/bnd_channel-routed-3.png" width="130" alt="routed channel partition"> <img src="runs/pictures/erdenet_bnd-final-3.png" width="560" alt="final top">
+<img src="runs/pictures/bnd_channel-routed-3.png" width="130" alt="routed channel partition"> <img src="runs/pictures/erdenet_bnd-final-5.png" width="560" alt="final top">
 
-The pictures are the routed channel partition (46.9 x 117.2 um) and the final top of its third pass (680.1 x 309.1 um)
+The pictures are the routed channel partition (46.9 x 117.2 um) and the final top of its fifth pass (680.1 x 309.1 um)
 with its wiring and supply straps. The design is **not signed off**. The channel partition is: its third route, after an
 ECO that repaired the slew of the nets that case analysis holds constant, gives **SIGNOFF PASS** (commit 47e4e9c), and a
 fresh clone with an empty build folder rebuilds it to identical views, netlist, DEF and GDS and passes its steps of
-`make signoff` (commit 20880d7). The top's third pass (tree stage b631f3a, ECO 3efa380, built at commit a3e1dbb)
-reached its final database and GDS with 0 router markers. Flat timing of the whole hierarchy on it misses by 12.0 ps of
-setup at SS at the `m_axis_tready` port and by 14.4 ps (SS) and 38.4 ps (FF) of hold in shift at the ingress ports,
-and passes everything else (the previous pass missed by 81.6 ps of setup and 65.2 ps of hold); its sign-off run had not ended when these figures were written, after 2 h 54 min, and so far fails only on that setup path, by 1.6 ps on the partition's timing views.
-A fourth pass of the top, in a clean checkout with the fixes of commits 060c245 and e56ee03 for those misses, was
-routed with 0 router markers and through its ECO rounds, which end at setup +0.9 ps and hold +7.1 ps on their own
-reading (record Top fourth pass from a clean checkout). The machine and its build folders were then replaced, and a
-fifth pass rebuilt both levels from a clean checkout with an empty build folder at commit 997febf (record Top fifth
-pass from a clean checkout on a new machine): the partition again gives **SIGNOFF PASS** with the same figures, and the
-top repeats the fourth pass's status lines to the digit through its detailed route (1 h 28 min alone at 12 threads)
-and its ECO rounds, which now send 8,916 nets back to the router instead of about 28,500. The ECO's detailed route stopped after 67 minutes, in its third
-pass over the die, on a pin without an access point (DRT-1231), the scan enable pin of a register 1.6 um below and 1.1 um
-beside a new hold buffer, inside the fourth pass's box of 2 um but outside the row that the new rule takes; it was running again with that pin's net routed afresh when these figures were written, and
-the final database and the top's sign-off are to come. The RTL of both
+`make signoff` (commit 20880d7), again on a new machine at commit 997febf. The top's fifth pass, from a clean
+checkout with an empty build folder on that machine (flow 997febf, ECO route 14ba6d1; record Top fifth pass from a
+clean checkout on a new machine), reached its final database and GDS with 0 router markers. Its ECO's detailed route
+stopped three times on pins without an access point (DRT-1231) while it kept the wires of the nets that the rounds had
+not changed, and was then routed with every signal net afresh but the clock nets (1 h 32 min at 12 threads). Flat
+timing of the whole hierarchy on it misses by 3.1 ps of setup at SS (7 endpoints), 4.0 ps of hold at FF in func
+(`m_axis_tready` to `u_egress.consumed`) and 21.1 ps of hold at FF in shift inside the partitions, between registers
+on their `ring_clk` and `core_clk` pins; the third pass had missed by 12.0 ps of setup and 38.4 ps of shift hold. The
+ingress report now misses at SS on all eight channels, data-to-clock skew up to +186.3 ps against ±100 ps, because
+the ECO's shift round repaired the receive ports' shift hold with buffers in the data paths. Scan shift through all 36
+chains, the whole hierarchy's clock trees, SLVT share, well taps and the hand-off views pass or were written. The top's
+sign-off run on this database had not ended when these figures were written (row sign-off, top, below).
+The RTL of both
 levels is frozen at commit 00d6b5e.
 
 ## Targets and results
@@ -43,23 +42,24 @@ partition's timing view and the SRAM's typical view and are estimates.
 | partition routed hold WNS at FF, func / shift | met | +6.5 / +9.1 ps | partition third route, ECO 3280183 |
 | partition utilization | 58% starting | 58.0% starting, 64.9% routed | partition third route, ECO 3280183 |
 | partition size | about 20,000 cells | 21,145 routed cells (`DESC_DEPTH` 32) | partition third route, ECO 3280183 |
-| SLVT share | at most 28% | partition 3.0% of cells, 2.2% of area; top 12.2% of 46,726 cells, 9.5% of area (final) | partition third route, ECO 3280183; top third pass, final, a3e1dbb |
+| SLVT share | at most 28% | partition 3.0% of cells, 2.2% of area; top 12.0% of 47,958 cells, 9.4% of area (final) | partition third route, ECO 3280183; top fifth pass, final, 997febf / 14ba6d1 |
 | `core_clk` skew and insertion inside the partition | at most 100 ps and 595 ps (whole hierarchy) | 27.6 ps, 118.1 to 224.7 ps at SS | partition third route, ECO 3280183 |
 | `rx_fclk` insertion, capture spread, bit skew, partition alone | 350 ps, 80 ps, ±100 ps | 157.7 ps, 3.8 ps, -16.9 to +53.9 ps at SS | partition third route, ECO 3280183 |
-| ingress bit skew and capture spread, final top with the partitions | ±100 ps, 80 ps | +5.6 to +75.2 ps at SS, -14.3 to +25.1 ps at FF, spread 3.8 ps, all eight channels | own ingress check, top third pass, final, a3e1dbb |
+| ingress bit skew and capture spread, final top with the partitions | ±100 ps, 80 ps | **+68.7 to +186.3 ps at SS on all eight channels** (the third pass: +5.6 to +75.2 ps), +21.7 to +73.1 ps at FF, spread 3.8 ps | own ingress check, top fifth pass, final, 997febf / 14ba6d1 |
 | top placed WNS, `core_clk` at SS | within 5% (-47 ps) | +32.6 ps (worst path +19.7 ps at the ingress ports) | top second route, placement, 802194a |
 | top WNS after global route, `core_clk` at SS | met | +1.6 ps setup, -2.4 ps hold (the stage's repair; its status session, routed again, reads -21.3 and -23.5 ps) | top second route, 802194a |
 | top fourth pass from a clean checkout, routed status at SS | met | setup -20.5 ps (TNS -421.3 ps), hold -17.2 ps `core_clk`, -13.9 ps `ring_clk` (before the ECO; 0 router markers, 2 h 26 min at 12 threads); the fifth pass on a new machine gives the same line (1 h 28 min alone) | top fourth pass, route, tree 060c245; top fifth pass, 997febf |
 | top fourth pass, ECO rounds before their detailed route | met | setup +0.9 ps (egress against 627 ps), hold +7.1 ps in func, +10.0 ps in shift on the partition's shift views with the receive ports 20 ps earlier (the rounds' own sessions, placement estimates on the changed nets) | top fourth pass, ECO rounds, e56ee03 |
+| top fifth pass, after the ECO's detailed route, status at SS | met | **setup -3.1 ps** (1 endpoint), hold +2.7 ps `core_clk`, +15.3 ps `ring_clk`, `rx_fclk` setup +48.3 to +57.9 ps (+156 ps routed, before the shift round's hold buffers at the receive ports); 0 router markers, every signal net but the clock nets routed afresh | top fifth pass, ECO route, 14ba6d1 |
 | top third route, status at SS | met | setup -59.4 ps, hold -18.8 ps `core_clk`, -13.0 ps `ring_clk` (before the ECO; 0 router markers) | top third route, tree b631f3a, status fixed 3efa380 |
 | whole-hierarchy `core_clk` skew, estimated before the ECO | at most 100 ps | 82.1 ps at SS, 74.0 ps at FF (partition pins plus the middle of their views' insertion) | top third route, b631f3a |
-| top final timing, flat over the hierarchy | met | SS func: **setup -12.0 ps** on 20 endpoints (`m_axis_tready` to the egress group select registers, whose input delay counts from a partition register at the flat mean), hold +27.0 ps; FF func: passes; shift: hold **-14.4 ps** at SS and **-38.4 ps** at FF (577 endpoints, `rx_data` to the partitions' capture flops, which in shift hang on the partitions' `scan_clk` pins 42 ps after their `core_clk` pins) | own flat check, top third pass, final, a3e1dbb |
-| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 80.0 ps and 532.7 ps at SS; `rx_fclk` insertion at most 159.4 ps (limit 350 ps) | own clock check, top third pass, final, a3e1dbb |
-| top size | 14,000 own plus about 7,000 egress FIFO | 46,750 cells after the ECO (45,598 routed, 30,462 after synthesis in the first pass) | top third pass, final, a3e1dbb |
-| static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top 1.75% on `VDD` in the flow's final report (its own supply points); sign-off's reading had not ended | partition third route, ECO 3280183; top third pass, final, a3e1dbb |
-| scan shift through every chain | every chain flushed | partition final netlist: 4 chains, 4,858 of 4,858 scan flops read in place; final top with the partitions: all 36 chains, the top's 11,217 scan flops read in place | partition from a clean checkout, simulation of 20880d7; top third pass, final, a3e1dbb |
+| top final timing, flat over the hierarchy | met | SS func: **setup -3.1 ps** on 7 endpoints (`u_merge.expected[6]` to `u_sequencer.packet_left[2]`), hold +28.3 ps; FF func: setup +92.9 ps, **hold -4.0 ps** on 4 endpoints (`m_axis_tready` to `u_egress.consumed`); shift: SS passes (hold +13.1 ps), FF **hold -21.1 ps** on 33 endpoints inside the partitions, from ring node registers on a partition's `ring_clk` pin to registers on its `core_clk` pin, 48 ps later in `u_chan0` (the third pass: -12.0 ps setup, -38.4 ps shift hold at the ingress ports) | own flat check, top fifth pass, final, 997febf / 14ba6d1 |
+| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 57.1 ps and 522.1 ps at SS, 62.1 ps and 365.9 ps at FF; `rx_fclk` insertion at most 159.4 ps (limit 350 ps) | own clock check, top fifth pass, final, 997febf / 14ba6d1 |
+| top size | 14,000 own plus about 7,000 egress FIFO | 47,982 cells after the ECO (46,234 routed, 30,462 after synthesis in the first pass) | top fifth pass, final, 997febf / 14ba6d1 |
+| static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top **2.63%** on `VDD` at SS in the flow's final report (its own supply points; 1.75% in the third pass); sign-off's reading had not ended | partition third route, ECO 3280183; top fifth pass, final, 997febf / 14ba6d1 |
+| scan shift through every chain | every chain flushed | partition final netlist: 4 chains, 4,858 of 4,858 scan flops read in place; final top with the partitions: all 36 chains, 2,996 cycles, the top's 11,217 scan flops read in place | partition from a clean checkout, simulation of 20880d7; top fifth pass, final, 997febf / 14ba6d1 |
 | sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv; again from a clean checkout, 27 checks passed, the same figures, and a third time on a new machine at 997febf | partition third route, ECO 3280183, sign-off at 47e4e9c; clean checkout at 20880d7 |
-| sign-off, top | SIGNOFF PASS | not signed off; the whole run on the third pass's final database had not ended when these figures were written, after 2 h 54 min: lock, size, design, structure, equiv, bench, coverage, placement, rtl, gatesim, mutants, crossings, power, parasitics, electrical, corners, grid, macros, ir and drc (428 windows) pass; lvs passes but for its wells item (pending row erdenet_bnd:lvs:wells, reason tool:, the same 1,576 n-wells); slack fails on one item, setup in func at SS by -1.6 ps at 1 of 27,928 endpoints (`m_axis_tready` to `u_egress.g_group[2].select_low[3]`), the path that flat timing reads at -12.0 ps; routing, clocks, sdc, constrained, exceptions, levels and record had not ended (pending row top_signoff) | top third pass, final, a3e1dbb, sign-off at a3e1dbb |
+| sign-off, top | SIGNOFF PASS | not signed off; the whole run on the fifth pass's final database (`-j 10`) had not ended when these figures were written: lock, size, design, structure, coverage, bench, equiv, gatesim, rtl, placement, mutants, grid and crossings pass, the other groups were running (pending row top_signoff); the third pass's run had failed only its slack check, by 1.6 ps of setup at SS on the partition's timing views | top fifth pass, final, 997febf / 14ba6d1, sign-off at 14ba6d1 |
 
 ## What is closed and what is open
 
@@ -67,39 +67,29 @@ Closed: the specification, interface and review documents; the Murphi models of 
 frozen; the self-checking bench with its twelve runs, scan mode included; mutants and coverage at both levels; the
 four-state reset check; the constraints of both levels in both modes; the channel partition from synthesis to GDS with
 SIGNOFF PASS on its third route and ECO, and its hand-off views (`make handoff-bnd_channel`); the partition's steps of
-`make signoff` from a clean checkout, which rebuilds the partition exactly; the top's third pass to its final database
-and GDS through its ECO, with 0 router markers, its hand-off views (`make handoff-erdenet_bnd`, each corner's Liberty
-written in a session of its own), scan shift through all 36 chains, the whole hierarchy's `core_clk` skew and
-insertion, the ingress report, SLVT share and well taps on it; the project's own checks (scan shift simulation with
-every scan flop read in place, flat timing, whole-hierarchy clock tree, ingress report, threshold mix and utilization,
-well taps, floorplan and scan targets), each seen to fail on a bad input.
+`make signoff` from a clean checkout, which rebuilds the partition exactly, on two machines; the top's fifth pass from
+a clean checkout to its final database and GDS through its ECO, with 0 router markers, its hand-off views (`make
+handoff-erdenet_bnd`, each corner's Liberty written in a session of its own), scan shift through all 36 chains, the
+whole hierarchy's `core_clk` skew and insertion, SLVT share and well taps on it; the project's own checks (scan shift
+simulation with every scan flop read in place, flat timing, whole-hierarchy clock tree, ingress report, threshold mix
+and utilization, well taps, floorplan and scan targets), each seen to fail on a bad input.
 
-Open, and listed in `signoff/pending`: the top's sign-off (row top_signoff), whose run on the third pass's final
-database had not ended when these figures were written, after 2 h 54 min and so far fails only its slack check, by 1.6 ps of setup at SS at `m_axis_tready`; flat timing of that database (row flat_timing), which misses by 12.0 ps of setup at SS at
-`m_axis_tready`, where the flat hierarchy's mean register lies 12 ps later than the one the flow's sessions use, and by
-14.4 ps (SS) and 38.4 ps (FF) of hold in shift from `rx_data` to the partitions' capture flops. Those flops hang in
-shift on the partitions' `scan_clk` pins, which arrive 42 ps after their `core_clk` pins since the ECO's func round
-put a repeater on a branch of `scan_clk` beside its trunk (9.3 fF of coupling, 18 ps at the trunk's output wire); the
-flow's shift sessions gave the `rx_fclk` ports `scan_clk` without latency and so did not time these paths. The ECO's
-clock round now times its change before committing to it (commit 78efc88), and the ECO rounds keep the clock networks
-of both modes from their repair (commit b3b99e2). The tree stage now removes the old scan gates of the root
-multiplexers, whose placer buffers ran beside the `scan_clk` trunk with one pin 7 ps over the slew limit, and gives
-each partition clock pin a leaf buffer of its own (commit 060c245). The ECO's func round repairs the egress ports
-against their budget plus 15 ps, and its shift round times the partition's shift views, on which the capture flops
-hang on the `scan_clk` pin, with 20 ps taken from the receive ports' minimum delay (commit e56ee03); both rounds ran in
-a trial on the third pass's data. On the third pass's final database flat timing also shows that moving the
-`scan_clk` pins can't clear the ingress misses alone: at FF the hold of the receive pointers' synchronizers inside
-each partition, from its `scan_clk` tree to its `core_clk` tree, gains what the ingress paths lose, and the two sum to
--13 to -18 ps (an ad hoc flat session, not committed). The top's steps of `make signoff` from a clean checkout are open: on the new machine the clean clone has the
-partition's steps done again, and the top's synthesis, placement, tree, global and detailed route and ECO rounds
-(record Top fifth pass from a clean checkout on a new machine); the ECO's detailed route, which stopped once on DRT-1231 and was running again
-when these figures were written, the final database, the sign-off run,
-hand-off views, own checks and scan shift are to come. The sign-off command's well check at the top takes its
-taps from the top's database alone and so counts the partitions' n-wells as untapped (pending row with the reason
-`tool:`); the own check `scripts/well_taps.py`, which reads the taps of every level from the merged GDS, stands in.
-The top's own cell count (46,750 after its ECO) exceeds the plan's 21,000, mainly because the read tree is fully
-registered in 64-bit slices and the egress FIFO holds 8 x 593 bits. The locked limits set the size check at 40,000 and
-28,000 cells, twice the requirements' plan (pending row size_plan).
+Open, and listed in `signoff/pending`: the top's sign-off (row top_signoff), whose run on the fifth pass's final
+database had not ended when these figures were written; flat timing of that database (row flat_timing), which misses
+by 3.1 ps of setup at SS, 4.0 ps of hold at FF in func at `m_axis_tready` and 21.1 ps of hold at FF in shift inside
+the partitions, where the top's root multiplexers deliver `scan_clk` to a partition's `ring_clk` and `core_clk` pins
+48 ps apart while the partition's shift constraints give its clock ports one arrival; and the ingress skew at SS (row
+ingress_skew), up to +186.3 ps, since the ECO's shift round repaired the receive ports' shift hold with buffers in the
+receive data paths, which in func delay the data against its forwarded clock. The next pass needs the receive ports'
+shift hold repaired in the shift clocking of the capture flops rather than in the data paths, the partitions' two
+clock pins balanced in shift on the partition's real pin loads, and an ECO round on the routed database for the
+remaining few picoseconds. The ECO's rounds judged timing on placement estimates for the changed nets; once its route
+has routed every signal net afresh, those figures no longer hold exactly (+0.9 ps read, -3.1 ps after the route). The
+sign-off command's well check at the top takes its taps from the top's database alone and so counts the partitions'
+n-wells as untapped (pending row with the reason `tool:`); the own check `scripts/well_taps.py`, which reads the taps
+of every level from the merged GDS, stands in. The top's own cell count (47,982 after its ECO) exceeds the plan's
+21,000, mainly because the read tree is fully registered in 64-bit slices and the egress FIFO holds 8 x 593 bits. The
+locked limits set the size check at 40,000 and 28,000 cells, twice the requirements' plan (pending row size_plan).
 
 Weaknesses known: the scan chains are not balanced (the partition's rx chain is 653 flops against 1,374 to 1,458); the
 top instantiates its eight partitions and SRAM pairs written out by name, which the duplicates report shows as
@@ -111,8 +101,12 @@ the 4 to 6 ps that flat timing takes from hold inside a block are left to the fl
 passes over the whole die, 115 minutes at 12 threads for the third route, 146 for the fourth (88 alone on the machine
 in the fifth pass) and 144 for the second pass's ECO (28,439 nets, peak 29.5 GB), so that the top's whole `make
 signoff`, about 5 h of flow and a sign-off run of over 3 h, does not fit in one 8-hour session; the ECO's detailed
-route passes over the whole die too: with 8,916 nets to route in the fifth pass its first pass took 32 min and left
-21,074 violations, as many as a full route, so sending fewer nets back shortens it little; the ECO
+route passes over the whole die too: with 8,916 nets to route in the fifth pass its first pass took 21 to 32 min and
+left about 21,077 violations, as many as a full route, so sending fewer nets back shortens it little; while it keeps
+the wires of the nets that the rounds did not change, the router can stop in its third pass on a pin without an
+access point (three tries of the fifth pass, four pins, 50 to 67 min each), so after one such stop the stage routes
+every signal net afresh but the clock nets, which costs as much as a full route (1 h 32 min) and moves the timing that
+the rounds judged; the ECO
 stage's status line gives 0 s as its time; a trial of the ECO rounds of commit b3b99e2 moved the `core_clk` and
 `ring_clk` pins 7.8 ps earlier at SS in the func round with no clock net changed, not explained; the ECO's
 `ring_in` hold allowance is the larger of the two corners' leads, so it over-repairs at FF; the ECO's egress (15 ps)
