@@ -229,8 +229,13 @@ shift hold now passes. Two misses are new:
 
 - The ingress skew at SS, +5.6 to +75.2 ps in the third pass, is now up to +186.3 ps on every channel: the hold
   buffers that the shift round put in the receive data paths delay the data against its forwarded clock in ``func``.
-  The shift hold of these ports and the ingress skew limit thus pull the same paths in opposite directions; the
-  repair belongs in the shift clocking of the capture flops, not in the data paths.
+  The shift hold of these ports and the ingress skew limit thus pull the same paths in opposite directions. The
+  capture flops are scan flops (``u_capture.word[24]`` is an SDFHx1), and in shift ``scan_en`` holds 1, so their
+  multiplexers take SI, not the D pin that these paths end on. The kit's Liberty for SDFHx1 (RVT and LVT, FF) gives D two
+  hold checks conditioned on ``!SE`` and a third with no condition, and that third one is what the shift timing
+  repairs. The next pass can drop the shift round's receive-port repair, give the paths from the receive ports to the
+  capture flops' D pins a hold exception in shift with that reason and a bench assertion that ``scan_en`` stays 1
+  through shift, or move the capture flops' shift clock; none of these was tried here.
 - Shift hold at FF inside each partition, from registers of the ring node on the partition's ``ring_clk`` pin to
   registers on its ``core_clk`` pin. A session on the flat design at FF in shift (2 threads, ``report_checks``) shows
   ``u_chan0``'s ``ring_clk`` pin at 183.6 ps and its ``core_clk`` pin at 231.7 ps, and the capture register at

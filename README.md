@@ -80,8 +80,11 @@ by 3.1 ps of setup at SS, 4.0 ps of hold at FF in func at `m_axis_tready` and 21
 the partitions, where the top's root multiplexers deliver `scan_clk` to a partition's `ring_clk` and `core_clk` pins
 48 ps apart while the partition's shift constraints give its clock ports one arrival; and the ingress skew at SS (row
 ingress_skew), up to +186.3 ps, since the ECO's shift round repaired the receive ports' shift hold with buffers in the
-receive data paths, which in func delay the data against its forwarded clock. The next pass needs the receive ports'
-shift hold repaired in the shift clocking of the capture flops rather than in the data paths, the partitions' two
+receive data paths, which in func delay the data against its forwarded clock. The capture flops are scan flops whose multiplexers
+take SI while `scan_en` holds 1 in shift; the kit's Liberty gives their D pin an unconditioned hold check beside the two
+conditioned on `!SE`, and that check is what the shift round repaired. The next pass needs that repair dropped or
+replaced (a shift hold exception with that reason and a bench assertion, or another shift clocking of the capture
+flops), the partitions' two
 clock pins balanced in shift on the partition's real pin loads, and an ECO round on the routed database for the
 remaining few picoseconds. The ECO's rounds judged timing on placement estimates for the changed nets; once its route
 has routed every signal net afresh, those figures no longer hold exactly (+0.9 ps read, -3.1 ps after the route). The
