@@ -59,7 +59,7 @@ partition's timing view and the SRAM's typical view and are estimates.
 | static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top **2.63%** on `VDD` at SS in the flow's final report (its own supply points; 1.75% in the third pass); sign-off's reading had not ended | partition third route, ECO 3280183; top fifth pass, final, 997febf / 14ba6d1 |
 | scan shift through every chain | every chain flushed | partition final netlist: 4 chains, 4,858 of 4,858 scan flops read in place; final top with the partitions: all 36 chains, 2,996 cycles, the top's 11,217 scan flops read in place | partition from a clean checkout, simulation of 20880d7; top fifth pass, final, 997febf / 14ba6d1 |
 | sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv; again from a clean checkout, 27 checks passed, the same figures, and a third time on a new machine at 997febf | partition third route, ECO 3280183, sign-off at 47e4e9c; clean checkout at 20880d7 |
-| sign-off, top | SIGNOFF PASS | not signed off; the whole run on the fifth pass's final database (`-j 10`) had not ended when these figures were written: lock, size, design, structure, coverage, bench, equiv, gatesim, rtl, placement, mutants, grid and crossings pass, the other groups were running (pending row top_signoff); the third pass's run had failed only its slack check, by 1.6 ps of setup at SS on the partition's timing views | top fifth pass, final, 997febf / 14ba6d1, sign-off at 14ba6d1 |
+| sign-off, top | SIGNOFF PASS | not signed off; the whole run on the fifth pass's final database (`-j 10`) had not ended when these figures were written: lock, size, design, structure, coverage, bench, equiv, gatesim, rtl, placement, mutants, grid, crossings, macros, power, parasitics, electrical and corners pass; **slack fails** on one item, setup in func at SS by -3.9 ps at 10 of 27,928 endpoints (`m_axis_tready` to the egress group select registers) on the partition's timing views, shift hold and every slew and capacitance limit passing; the other groups were running (pending row top_signoff) | top fifth pass, final, 997febf / 14ba6d1, sign-off at 14ba6d1 |
 
 ## What is closed and what is open
 
