@@ -284,10 +284,19 @@ at 17:48 in the clean clone at commit 14ba6d1. When this record was written thes
            fail setup/func/SS: -0.003866 ns (at least 0), m_axis_tready to u_egress.g_group[6].select[3]$_DFF_P_/D; 10 of 27928 endpoints miss, by 0.02582 ns in all
            note: timed by the project's Liberty views as given, not flat: bnd_channel
    PASS  corners      11 of 11 items passed, 2308 s
+   PASS  drc          3 of 3 items passed, 3556 s
+           note: the deck ran on 428 of the die's 2139 windows; --seed draws others
+   PASS  clocks       13 of 13 items passed, 3600 s
+   PASS  constrained  19 of 19 items passed, 3600 s
+   PASS  exceptions   3 of 3 items passed, 3600 s
+   PASS  sdc          30 of 30 items passed, 3600 s
+   PASS  ir           2 of 2 items passed, 5021 s
+           note: static, with ideal supplies: VDD over its 195 pin shapes on M7; VSS over its 197 pin shapes on M7
 
 The groups rebuilt, frozen and antenna do not apply. The slack check times the partitions on their timing views: it
 misses by 3.9 ps of setup at SS at 10 of 27,928 endpoints, all from ``m_axis_tready`` into the egress group select
 registers, where flat timing reads this path with positive slack and its worst path elsewhere (-3.1 ps,
 ``u_merge.expected[6]`` to ``u_sequencer.packet_left[2]``); the third pass's run missed by 1.6 ps at the same port.
-Shift hold and every slew and capacitance limit pass. The other groups (among them lvs, drc, ir, routing, clocks and
-record) were running; the top is not signed off.
+Shift hold and every slew and capacitance limit pass. The ir group's own static analysis reads 1.01% of drop on
+``VDD`` (7.05 mV) and 0.37% on ``VSS``, against the flow's final report of 2.63% at SS with its own supply points.
+The groups lvs, routing, levels and record were running, 1 h 34 min into the run; the top is not signed off.

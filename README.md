@@ -56,10 +56,10 @@ partition's timing view and the SRAM's typical view and are estimates.
 | top final timing, flat over the hierarchy | met | SS func: **setup -3.1 ps** on 7 endpoints (`u_merge.expected[6]` to `u_sequencer.packet_left[2]`), hold +28.3 ps; FF func: setup +92.9 ps, **hold -4.0 ps** on 4 endpoints (`m_axis_tready` to `u_egress.consumed`); shift: SS passes (hold +13.1 ps), FF **hold -21.1 ps** on 33 endpoints inside the partitions, from ring node registers on a partition's `ring_clk` pin to registers on its `core_clk` pin, 48 ps later in `u_chan0` (the third pass: -12.0 ps setup, -38.4 ps shift hold at the ingress ports) | own flat check, top fifth pass, final, 997febf / 14ba6d1 |
 | `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 57.1 ps and 522.1 ps at SS, 62.1 ps and 365.9 ps at FF; `rx_fclk` insertion at most 159.4 ps (limit 350 ps) | own clock check, top fifth pass, final, 997febf / 14ba6d1 |
 | top size | 14,000 own plus about 7,000 egress FIFO | 47,982 cells after the ECO (46,234 routed, 30,462 after synthesis in the first pass) | top fifth pass, final, 997febf / 14ba6d1 |
-| static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top **2.63%** on `VDD` at SS in the flow's final report (its own supply points; 1.75% in the third pass); sign-off's reading had not ended | partition third route, ECO 3280183; top fifth pass, final, 997febf / 14ba6d1 |
+| static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top 1.01% on `VDD` and 0.37% on `VSS` in sign-off's ir group (the flow's final report: 2.63% at SS with its own supply points, 1.75% in the third pass) | partition third route, ECO 3280183; top fifth pass, final, 997febf / 14ba6d1 |
 | scan shift through every chain | every chain flushed | partition final netlist: 4 chains, 4,858 of 4,858 scan flops read in place; final top with the partitions: all 36 chains, 2,996 cycles, the top's 11,217 scan flops read in place | partition from a clean checkout, simulation of 20880d7; top fifth pass, final, 997febf / 14ba6d1 |
 | sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv; again from a clean checkout, 27 checks passed, the same figures, and a third time on a new machine at 997febf | partition third route, ECO 3280183, sign-off at 47e4e9c; clean checkout at 20880d7 |
-| sign-off, top | SIGNOFF PASS | not signed off; the whole run on the fifth pass's final database (`-j 10`) had not ended when these figures were written: lock, size, design, structure, coverage, bench, equiv, gatesim, rtl, placement, mutants, grid, crossings, macros, power, parasitics, electrical and corners pass; **slack fails** on one item, setup in func at SS by -3.9 ps at 10 of 27,928 endpoints (`m_axis_tready` to the egress group select registers) on the partition's timing views, shift hold and every slew and capacitance limit passing; the other groups were running (pending row top_signoff) | top fifth pass, final, 997febf / 14ba6d1, sign-off at 14ba6d1 |
+| sign-off, top | SIGNOFF PASS | not signed off; the whole run on the fifth pass's final database (`-j 10`) had not ended when these figures were written: lock, size, design, structure, coverage, bench, equiv, gatesim, rtl, placement, mutants, grid, crossings, macros, power, parasitics, electrical, corners, drc (428 windows), clocks, constrained, exceptions, sdc and ir pass; **slack fails** on one item, setup in func at SS by -3.9 ps at 10 of 27,928 endpoints (`m_axis_tready` to the egress group select registers) on the partition's timing views, shift hold and every slew and capacitance limit passing; lvs, routing, levels and record were running (pending row top_signoff) | top fifth pass, final, 997febf / 14ba6d1, sign-off at 14ba6d1 |
 
 ## What is closed and what is open
 
