@@ -251,15 +251,15 @@ written in 6 minutes.
 Not run
 -------
 
-The top's sign-off run (``signoff run signoff/erdenet_bnd.toml -j 10 --record``) started at 17:48 on the final
-database; its results are in the section below as far as they had come when this record was written. The ECO rounds
-were not run again on the final database for the misses above.
+The ECO rounds were not run again on the final database for the misses above, and no option for the receive ports'
+shift hold was tried.
 
 Sign-off
 --------
 
-``signoff run signoff/erdenet_bnd.toml --out build/signoff_release/erdenet_bnd -j 10 --record`` (signoff 1.6d) started
-at 17:48 in the clean clone at commit 14ba6d1. When this record was written these groups had ended:
+``signoff run signoff/erdenet_bnd.toml --out build/signoff_release/erdenet_bnd -j 10 --record`` (signoff 1.6d) ran
+from 17:48 to 19:24 (1 h 36 min) in the clean clone at commit 14ba6d1, beside the own checks, hand-off and scan shift
+for its first 16 minutes:
 
 .. code-block:: text
 
@@ -290,13 +290,23 @@ at 17:48 in the clean clone at commit 14ba6d1. When this record was written thes
    PASS  constrained  19 of 19 items passed, 3600 s
    PASS  exceptions   3 of 3 items passed, 3600 s
    PASS  sdc          30 of 30 items passed, 3600 s
+   OPEN  lvs          6 of 7 items passed, 4305 s
+           fail wells: 1576 n-wells reach no tap (fill every row): 254.583,63.582 um, 482.391,63.582 um, ... and 1571 more [open: tool: ...]
    PASS  ir           2 of 2 items passed, 5021 s
            note: static, with ideal supplies: VDD over its 195 pin shapes on M7; VSS over its 197 pin shapes on M7
+   PASS  routing      6 of 6 items passed, 5773 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL erdenet_bnd (not signed off): 27 passed; failed: slack; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
 
-The groups rebuilt, frozen and antenna do not apply. The slack check times the partitions on their timing views: it
-misses by 3.9 ps of setup at SS at 10 of 27,928 endpoints, all from ``m_axis_tready`` into the egress group select
+This is the first run of the top's sign-off to its end. The slack check times the partitions on their timing views:
+it misses by 3.9 ps of setup at SS at 10 of 27,928 endpoints, all from ``m_axis_tready`` into the egress group select
 registers, where flat timing reads this path with positive slack and its worst path elsewhere (-3.1 ps,
 ``u_merge.expected[6]`` to ``u_sequencer.packet_left[2]``); the third pass's run missed by 1.6 ps at the same port.
-Shift hold and every slew and capacitance limit pass. The ir group's own static analysis reads 1.01% of drop on
-``VDD`` (7.05 mV) and 0.37% on ``VSS``, against the flow's final report of 2.63% at SS with its own supply points.
-The groups lvs, routing, levels and record were running, 1 h 34 min into the run; the top is not signed off.
+Hold (+1.6 ps), shift hold and every slew and capacitance limit pass. The ir group's own static analysis reads 1.01% of
+drop on ``VDD`` (7.05 mV) and 0.37% on ``VSS``, against the flow's final report of 2.63% at SS with its own supply
+points. The lvs group's wells item, tried again on this database, finds the same 1,576 n-wells without a tap inside
+the partitions as before (pending row with the reason ``tool:``); ``scripts/well_taps.py`` passes on the same GDS. Its
+figures are in ``runs/signoff.csv`` (setup -3.866 ps, hold +1.554 ps, 57,208 timed endpoints, 183.3 mW). The top is
+not signed off.

@@ -186,7 +186,7 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
    * - fifth pass, clean checkout on a new machine
      - both
      - 997febf (flow), 14ba6d1 (ECO route)
-     - partition to sign-off; top through ECO rounds, ECO route (three incremental tries stopped on DRT-1231, then every signal net afresh), final database, own checks, scan shift, hand-off, sign-off started
+     - partition to sign-off; top through ECO rounds, ECO route (three incremental tries stopped on DRT-1231, then every signal net afresh), final database, own checks, scan shift, hand-off, sign-off to its end (SIGNOFF FAIL: slack -3.9 ps, lvs open on the tool's wells item)
      - partition +34.1 (sign-off); top -3.1 / +48.3 (status), -3.1 / +31.0 (flat)
      - top -18.9 (flat, 7 endpoints)
      - partition +6.5 FF; top +2.7 on ``core_clk`` (status), flat -4.0 FF func, -21.1 FF shift

@@ -20,3 +20,24 @@ bnd_channel,setup_slack_ns,0.034102
 bnd_channel,synth_cells,17862
 bnd_channel,timed_endpoints,20766
 bnd_channel,wire_length_um,109015
+erdenet_bnd,bench_b2b_idle_cycles,0
+erdenet_bnd,bench_cycles,16802
+erdenet_bnd,bench_desc_depth,32
+erdenet_bnd,bench_latency_ns,19.2
+erdenet_bnd,bench_mixed_drops,425
+erdenet_bnd,bench_overflow_desc_drops,922
+erdenet_bnd,bench_overflow_line_drops,386
+erdenet_bnd,bench_pace_pct,99.95
+erdenet_bnd,cell_area_um2,8553.24
+erdenet_bnd,core_area_um2,207914
+erdenet_bnd,die_area_um2,210221
+erdenet_bnd,excepted_endpoints,226
+erdenet_bnd,exceptions,16
+erdenet_bnd,hold_slack_ns,0.001554
+erdenet_bnd,max_delays_ns,12.221
+erdenet_bnd,period_ns,0.941176
+erdenet_bnd,power_mw,183.31
+erdenet_bnd,setup_slack_ns,-0.003866
+erdenet_bnd,synth_cells,30551
+erdenet_bnd,timed_endpoints,57208
+erdenet_bnd,wire_length_um,1.6016e+06

@@ -22,7 +22,8 @@ on their `ring_clk` and `core_clk` pins; the third pass had missed by 12.0 ps of
 ingress report now misses at SS on all eight channels, data-to-clock skew up to +186.3 ps against ±100 ps, because
 the ECO's shift round repaired the receive ports' shift hold with buffers in the data paths. Scan shift through all 36
 chains, the whole hierarchy's clock trees, SLVT share, well taps and the hand-off views pass or were written. The top's
-sign-off run on this database had not ended when these figures were written (row sign-off, top, below).
+sign-off run on this database, the first to its end, gives SIGNOFF FAIL: 27 groups pass, slack misses by 3.9 ps of
+setup at SS, and lvs is open on the tool's wells item (row sign-off, top, below).
 The RTL of both
 levels is frozen at commit 00d6b5e.
 
@@ -59,7 +60,7 @@ partition's timing view and the SRAM's typical view and are estimates.
 | static IR drop | 1% partition, 2% top | partition passes (ideal supplies at its M6 pins); top 1.01% on `VDD` and 0.37% on `VSS` in sign-off's ir group (the flow's final report: 2.63% at SS with its own supply points, 1.75% in the third pass) | partition third route, ECO 3280183; top fifth pass, final, 997febf / 14ba6d1 |
 | scan shift through every chain | every chain flushed | partition final netlist: 4 chains, 4,858 of 4,858 scan flops read in place; final top with the partitions: all 36 chains, 2,996 cycles, the top's 11,217 scan flops read in place | partition from a clean checkout, simulation of 20880d7; top fifth pass, final, 997febf / 14ba6d1 |
 | sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed (setup +34.1 ps, hold +6.5 ps); figures in runs/signoff.csv; again from a clean checkout, 27 checks passed, the same figures, and a third time on a new machine at 997febf | partition third route, ECO 3280183, sign-off at 47e4e9c; clean checkout at 20880d7 |
-| sign-off, top | SIGNOFF PASS | not signed off; the whole run on the fifth pass's final database (`-j 10`) had not ended when these figures were written: lock, size, design, structure, coverage, bench, equiv, gatesim, rtl, placement, mutants, grid, crossings, macros, power, parasitics, electrical, corners, drc (428 windows), clocks, constrained, exceptions, sdc and ir pass; **slack fails** on one item, setup in func at SS by -3.9 ps at 10 of 27,928 endpoints (`m_axis_tready` to the egress group select registers) on the partition's timing views, shift hold and every slew and capacitance limit passing; lvs, routing, levels and record were running (pending row top_signoff) | top fifth pass, final, 997febf / 14ba6d1, sign-off at 14ba6d1 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, the first run to its end (1 h 36 min at `-j 10`): 27 groups pass, drc (428 windows), ir (VDD 1.01%), routing, clocks, sdc, exceptions and constrained among them; **slack fails** on one item, setup in func at SS by -3.9 ps at 10 of 27,928 endpoints (`m_axis_tready` to the egress group select registers) on the partition's timing views, hold +1.6 ps; lvs is open on its wells item only (pending row erdenet_bnd:lvs:wells, reason tool:, the same 1,576 n-wells); figures in runs/signoff.csv | top fifth pass, final, 997febf / 14ba6d1, sign-off at 14ba6d1 |
 
 ## What is closed and what is open
 
@@ -75,7 +76,7 @@ simulation with every scan flop read in place, flat timing, whole-hierarchy cloc
 and utilization, well taps, floorplan and scan targets), each seen to fail on a bad input.
 
 Open, and listed in `signoff/pending`: the top's sign-off (row top_signoff), whose run on the fifth pass's final
-database had not ended when these figures were written; flat timing of that database (row flat_timing), which misses
+database fails only its slack check, by 3.9 ps of setup at SS at `m_axis_tready`, with lvs open on the tool's wells item; flat timing of that database (row flat_timing), which misses
 by 3.1 ps of setup at SS, 4.0 ps of hold at FF in func at `m_axis_tready` and 21.1 ps of hold at FF in shift inside
 the partitions, where the top's root multiplexers deliver `scan_clk` to a partition's `ring_clk` and `core_clk` pins
 48 ps apart while the partition's shift constraints give its clock ports one arrival; and the ingress skew at SS (row
