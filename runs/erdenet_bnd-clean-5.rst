@@ -222,6 +222,7 @@ beside the sign-off run on the final files of both levels:
    cell_mix              SLVT 5,758 of 47,958 cells (12.0%), 805.8 of 8,553.2 um2 (9.4%), limit 28%: 0 failed
    well_taps             PASS 6,584 n-wells, all reach a tap
    SCAN SHIFT PASS 36 chains, 2996 cycles; scan flops 11,217 of 11,217 read in place
+   check_floorplan: 32 rules, 0 failed (make check-erdenet_bnd, after the sign-off run)
 
 Against the third pass, flat timing has gone from -12.0 ps of setup to -3.1 ps at SS and from -38.4 ps of shift hold
 at FF (577 endpoints at the ingress ports) to -21.1 ps (33 endpoints inside the partitions), and the ingress ports'
