@@ -28,10 +28,12 @@ endif
 # stage keys
 # A key holds a hash of a stage's inputs and is rewritten only when that hash changes, so a stage is redone when the
 # content of its inputs changes and never for a file's date alone.
+# The new hash goes to a file named for the shell's process, so that two makes that check one key side by side (make
+# signoff runs the partition's checks beside the top's flow) never take each other's file.
 define content_key
 	@mkdir -p $(dir $@)
-	@{ echo '$(2)'; sha256sum $(1) /dev/null; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@new=$@.new.$$$$; { echo '$(2)'; sha256sum $(1) /dev/null; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # channel partition
@@ -328,18 +330,48 @@ ci-flow: check-bnd_channel early-bnd_channel
 
 ci: $(CI_TARGETS)
 
-# every level from its sources to GDS, ECOs included, then the sign-off command and the project's own checks; make -k
-# goes on past a failing step so that every result is made, and the target fails if any step failed
+# every level from its sources to GDS, ECOs included, then the sign-off command and the project's own checks of both
+# levels. Steps that do not wait for each other run side by side: the top's synthesis beside the partition's flow,
+# the partition's sign-off and checks beside the top's flow, and the top's hand-off, scan and own checks beside its
+# sign-off, which reads the partition's sign-off run and so starts after it. Each side branch writes its own log in
+# SIGNOFF_LOGS, printed when it ends. Every step is run (make -k) and the target fails if any step failed. The thread
+# counts are fixed so that a run repeats exactly: the top's flow at TOP_BE_THREADS (12) with the partition's branch at
+# 3, and the top's sign-off at 10 with its checks at 2 to 4.
 SIGNOFF_OUT := build/signoff_release
 SIGNOFF_THREADS ?= 4
+SIGNOFF_LOGS := build/logs/signoff
+SIGNOFF_CHANNEL_THREADS ?= 3
+SIGNOFF_TOP_THREADS ?= 10
+SUBMAKE = $(MAKE) -k --no-print-directory
 
-.PHONY: signoff signoff-steps signoff-run-bnd_channel signoff-run-erdenet_bnd
+.PHONY: signoff signoff-steps signoff-run-bnd_channel signoff-run-erdenet_bnd signoff-channel-steps signoff-top-steps
 signoff:
-	$(MAKE) -k --no-print-directory signoff-steps
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.log
+	@rc=0; start=$$(date +%s); \
+	stamp() { echo "make signoff: $$1 at $$(( ($$(date +%s) - start) / 60 )) min"; }; \
+	branch() { cat $(SIGNOFF_LOGS)/$$1.log; if [ $$2 -eq 0 ]; then stamp "$$1 done"; else stamp "$$1 FAILED"; rc=1; fi; }; \
+	{ $(SUBMAKE) synth-erdenet_bnd > $(SIGNOFF_LOGS)/top_synthesis.log 2>&1; } & top_synth=$$!; \
+	$(SUBMAKE) abstract-bnd_channel shift-views-bnd_channel || rc=1; stamp "partition views"; \
+	wait $$top_synth; branch top_synthesis $$?; \
+	{ $(SUBMAKE) signoff-run-bnd_channel SIGNOFF_THREADS=$(SIGNOFF_CHANNEL_THREADS); first=$$?; \
+	  $(SUBMAKE) signoff-channel-steps OWN_THREADS=$(SIGNOFF_CHANNEL_THREADS) NUM_CORES=$(SIGNOFF_CHANNEL_THREADS) && \
+	  [ $$first -eq 0 ]; } \
+	  > $(SIGNOFF_LOGS)/partition_signoff_and_checks.log 2>&1 & channel=$$!; \
+	$(SUBMAKE) final-erdenet_bnd || rc=1; stamp "top final database"; \
+	wait $$channel; branch partition_signoff_and_checks $$?; \
+	{ $(SUBMAKE) signoff-run-erdenet_bnd SIGNOFF_THREADS=$(SIGNOFF_TOP_THREADS) \
+	    > $(SIGNOFF_LOGS)/top_signoff.log 2>&1; } & top_signoff=$$!; \
+	$(SUBMAKE) signoff-top-steps OWN_THREADS=2 TOP_BE_THREADS=4 TOP_THREADS=4 NUM_CORES=2 || rc=1; \
+	stamp "top hand-off and checks"; \
+	wait $$top_signoff; branch top_signoff $$?; \
+	if [ $$rc -eq 0 ]; then stamp "every step passed"; else stamp "a step FAILED"; fi; exit $$rc
 
-signoff-steps: signoff-run-bnd_channel handoff-bnd_channel scan-shift-bnd_channel own-checks-bnd_channel \
-  signoff-run-erdenet_bnd handoff-erdenet_bnd scan-shift-erdenet_bnd own-checks-erdenet_bnd check-bnd_channel \
-  check-erdenet_bnd
+# the same steps one after another
+signoff-steps: signoff-run-bnd_channel signoff-channel-steps signoff-run-erdenet_bnd signoff-top-steps
+
+signoff-channel-steps: handoff-bnd_channel scan-shift-bnd_channel own-checks-bnd_channel check-bnd_channel
+
+signoff-top-steps: handoff-erdenet_bnd scan-shift-erdenet_bnd own-checks-erdenet_bnd check-erdenet_bnd
 
 # the partition's run goes where the top's configuration looks for it (channel_run)
 signoff-run-bnd_channel: $(CHANNEL_KEYS)/abstract.done

@@ -32,8 +32,8 @@ TOP_BE_RUN = $(TOP_BE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 # time.
 define top_be_key
 	@mkdir -p $(dir $@)
-	@{ echo '$(2)'; sha256sum $(sort $(1)) /dev/null | cut -c1-64; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@new=$@.new.$$$$; { echo '$(2)'; sha256sum $(sort $(1)) /dev/null | cut -c1-64; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 define top_be_stage

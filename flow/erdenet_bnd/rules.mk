@@ -19,8 +19,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # so make redoes a stage on a change of content and never on a date alone.
 define top_stamp
 @mkdir -p $(dir $@)
-@{ sha256sum $(sort $(1)) | cut -c1-64; echo '$(2)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+@new=$@.new.$$$$; { sha256sum $(sort $(1)) | cut -c1-64; echo '$(2)'; } | sha256sum > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

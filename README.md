@@ -85,7 +85,7 @@ needs the Debian package `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the four-state reset check, the partition through placement with its floorplan, early sign-off and scan shift checks, and the top's early check on the placed partition's timing views |
-| `make signoff` | every level from its sources to GDS, then the sign-off command, the hand-off views and the project's own checks of both levels |
+| `make signoff` | every level from its sources to GDS, then the sign-off command, the hand-off views, the scan shift and the project's own checks of both levels; steps that do not wait for each other run side by side, and it prints each step's minute (`make signoff-steps` runs them one after another on a built tree) |
 | `make place-bnd_channel report-bnd_channel` | the partition through placement, with its report and picture |
 | `make abstract-bnd_channel` | the partition to GDS with its LEF and its slow, typical and fast timing views |
 | `make shift-views-bnd_channel` | the routed partition's slow and fast timing views in mode `shift`, which the top's ECO times in its shift round |
