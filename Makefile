@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
-NUM_CORES ?= 6
+# The partition's flow repeats exactly only at one thread count; its signed-off build ran at 8.
+NUM_CORES ?= 8
 export TMPDIR ?= /tmp
 
 .DEFAULT_GOAL := help

@@ -3,7 +3,8 @@ TOP_SAVED_GOAL := $(.DEFAULT_GOAL)
 TOP_BUILD := build/flow/erdenet_bnd
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/erdenet_bnd/base
 TOP_CONFIG := flow/erdenet_bnd/config.mk
-TOP_THREADS := 4
+# the top's front end repeats exactly only at one thread count; its built passes ran at 8
+TOP_THREADS ?= 8
 TOP_DEFAULT_ABSTRACT := $(CURDIR)/build/flow/bnd_channel/abstract
 TOP_ABSTRACT_DIR ?= $(TOP_DEFAULT_ABSTRACT)
 
