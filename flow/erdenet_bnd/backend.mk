@@ -203,3 +203,16 @@ handoff-erdenet_bnd: $(TOP_BE_KEYS)/final.done handoff-bnd_channel
 	cp constraints/erdenet_bnd.func.sdc constraints/erdenet_bnd.shift.sdc $(TOP_HANDOFF)/
 	rm -rf $(TOP_HANDOFF_VIEWS)
 	$(call HANDOFF_MANIFEST,$(TOP_HANDOFF),erdenet_bnd)
+
+# the egress window of the registers that m_axis_tready reaches, on one stage's database in the results folder
+# (WINDOW_STAGE, the database's name without .odb), with wires estimated from placement or extracted (WINDOW_SPEF),
+# and the trials that flow/erdenet_bnd/egress_window.tcl describes (WINDOW_TRIAL_MASTERS, WINDOW_TRIAL_READY); the
+# figures go to the reports folder. It reads the database only, and runs beside a stage.
+WINDOW_STAGE ?= 4_1_cts
+.PHONY: egress-window
+egress-window:
+	mkdir -p $(TOP_BE_REPORTS)
+	WINDOW_ODB=$(abspath $(TOP_BE_RESULTS))/$(WINDOW_STAGE).odb \
+	  WINDOW_REPORT=$(TOP_BE_REPORTS)/egress_window_$(WINDOW_STAGE).txt WINDOW_SPEF=$(WINDOW_SPEF) \
+	  WINDOW_TRIAL_MASTERS="$(WINDOW_TRIAL_MASTERS)" WINDOW_TRIAL_READY=$(WINDOW_TRIAL_READY) \
+	  $(call TOP_BE_RUN,flow/erdenet_bnd/egress_window.tcl,egress_window_$(WINDOW_STAGE))

@@ -103,6 +103,9 @@ export ECO_FUNC_ZERO_PORTS = scan_mode scan_en
 export ECO_EGRESS_ALLOWANCE = 15
 # ps taken from m_axis_tready's minimum delay in the func round (flow/erdenet_bnd/eco.tcl gives the reason)
 export ECO_EGRESS_HOLD_ALLOWANCE = 12
+# ps added to m_axis_tready's maximum delay for a setup repair ahead of the func round's hold repair
+# (flow/erdenet_bnd/eco.tcl gives the reason)
+export ECO_EGRESS_WIDEN = 40
 # The clock round (flow/erdenet_bnd/eco_clock.tcl) takes as many delay buffers out of the chain ahead of the
 # partitions' core_clk trunk as bring the partitions' registers nearest the top's on the routed tree. On the routed
 # top of flow commit 802194a the partitions' registers came 80 ps late (flat skew 123.1 ps against the limit of 100),

@@ -243,6 +243,23 @@ if {$repair_drv} {
   clock_net_violations $protected
   set_case_analysis 0 [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
 }
+# egress window
+# Each register that m_axis_tready reaches has a window between its setup slack at SS and its hold slack at FF from the
+# port, which a delay on its data path can only move within. On the sixth pass's tree-stage database those windows were
+# 18.9 to 53.8 ps (flow/erdenet_bnd/egress_window.tcl): the port's fanout tree holds weak buffers whose delay at SS, at
+# slews up to 128 ps, is two and a half times that at FF, so the tree's spread between the corners takes most of the
+# window, and the func round of that pass left u_egress.g_group[4].select_low[2] with setup +1.8 ps and hold -16.8 ps,
+# no room for a delay cell. Setup repaired against m_axis_tready's maximum delay raised by ECO_EGRESS_WIDEN (40 ps)
+# resized that tree and took the narrowest window to 38.3 ps on the same database, with no cell added; the hold repair
+# below then has room. The delay is set back for every later repair.
+if {$mode eq "func" && $repair_hold} {
+  set_input_delay {*}$outside -max [expr {$egress_delay + $::env(ECO_EGRESS_WIDEN)}] [get_ports m_axis_tready]
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+  set_input_delay {*}$outside -max $egress_delay [get_ports m_axis_tready]
+  puts [format "eco func: egress window widened against m_axis_tready at %.1f ps, worst setup %.1f ps, worst hold\
+    %.1f ps" [expr {$egress_delay + $::env(ECO_EGRESS_WIDEN)}] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 # Buffers stay: in func they would include the shift round's hold buffers, and removing a buffer between routed nets
 # failed in the global router's incremental update (GRT-0703).
 if {$repair_setup} {
