@@ -190,9 +190,30 @@ Class 7: IR drop
 Sign-off's ir group passes both levels (top 1.01% on ``VDD``, 0.37% on ``VSS``, fifth pass). The flow's own final
 report reads 2.63% on ``VDD`` at the top and 1.43% at the partition. Both take the supplies at the level's own
 top-metal pins (195 ``VDD`` and 197 ``VSS`` shapes on M7 at the top); the flow analyses SS at 0.63 V with default
-activity, 48.2 mW, in which the partitions draw nothing since their timing views carry no power, and sign-off TT at
-0.70 V with the workload's activity, 183.3 mW. Why the flow reads higher with less current was not found, and neither
-model holds the chip's grid or bumps, so which reading the chip will see is not known (pending row ir_flow).
+activity, 48.2 mW, in which the partitions draw nothing since their timing views carry no power (each SRAM 1.37 mW),
+and sign-off TT at 0.70 V with the workload's activity, 183.3 mW.
+
+Cause, read on the fifth pass's final top with the flow's own analysis (``analyze_power_grid``) and variants of it:
+
+- Both readings take the same grid, the same 195 source shapes and find the same worst cell, ``place21533`` at
+  (361.773, 161.19) um. With each instance's current taken from sign-off's power report in place of the flow's own, the
+  flow's model reads 7.05 mV, which is sign-off's figure to the tenth of a millivolt. The two models therefore differ
+  in current and voltage only, not in the grid.
+- The worst cell sits on a ``VDD`` rail segment at y = 161.19 um, under the south edge of the read-tree buffer
+  ``u_buf4.u_lo``, that is fed only from its two ends: the core's M5 straps end at y = 160.67 um and the SRAM row's
+  straps start at 162.62 um, so the rail runs about 40 um without a strap above it. The 15 cells on that segment draw
+  71 uA in the flow's model and 31 uA in sign-off's: the flow's default activity gives these clock-tree and read-tree
+  cells more current than the workload does.
+- Sensitivity of the flow's reading (one change at a time): via resistance x0.1, 1.55%; wire resistance x0.1, 0.43%;
+  M1 and M2 rails x0.1, 0.76%; 0.70 V in place of 0.63 V, 2.13%; a source every 40 um in place of the pins, 2.89%.
+  Sign-off's per-instance current at 0.63 V reads 1.12%.
+
+Which reading the chip will see: the workload's current (sign-off's) is the nearer to the chip, since the flow's
+default activity is not a workload; the slow corner's voltage (the flow's) is the nearer to the worst case. Together
+they read 1.12%, under the top's 2% share, so the flow's 2.63% is not taken as the chip's figure. Neither model holds
+the chip's grid or bumps. Not done: M5 straps over the rail gap under ``u_buf4.u_lo``, which would shorten the
+segment; the grid has not been changed in this pass. Sign-off's power report also counts each SRAM's power twice, from
+its Liberty view and again from the configuration's 3 mW per macro.
 
 Top sixth pass so far
 ---------------------
@@ -255,4 +276,142 @@ estimated from placement, ps at the worse corner):
   hold -16.8 ps after, 55 slew and capacitance violations repaired; 2,955 nets to route again, against 8,916 in the
   fifth pass. The paths behind the hold left were not read.
 
-The ECO's detailed route had not run when the session stopped.
+The ECO's detailed route on these rounds (2,955 nets, 12 threads) was read on its log while it ran: the router's
+first pass took 14 min and left 11,098 violations (against 47 min at 4 threads and 10,535 on the fifth pass's rounds),
+the first optimization pass 17 min and left 1,790, the second 1,702, and the third stood at 834 halfway through its
+boxes when the machine was shut down and every run ended. Its log went with the machine, and with it every database
+of the pass.
+
+Clean-checkout build at c18f269
+-------------------------------
+
+``make signoff`` ran from a clean clone of commit c18f269 with an empty build folder on a new machine (15 cores of an
+Intel Xeon at 2.0 GHz under KVM, 47 GB), from 03:21. The project's CI ran beside the partition from 03:34 to 04:02 (its
+placement, tree, global route and the first passes of its detailed route), and the egress-window probes below ran
+beside the top's global route at 2 threads. Stage times on this machine, from each stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - this machine
+     - the sixth pass before
+   * - partition synthesis to floorplan
+     - 2 min 35 s
+     - 
+   * - partition global placement
+     - 2 min 40 s
+     - 1 min 14 s
+   * - partition tree
+     - 2 min 46 s (CI beside it)
+     - 55 s
+   * - partition global route
+     - 5 min 14 s (CI beside it)
+     - 1 min 42 s
+   * - partition detailed route
+     - 41 min 21 s (8 threads)
+     - 16 min 15 s
+   * - partition ECO with its route, fill, final report
+     - 47 min (its detailed route of 1,198 nets 42 min, against 41 min for the first route), 3 min, 2 min
+     - about 17 min together
+   * - partition to its views
+     - 2 h 0 min
+     - 48 min
+   * - partition sign-off run (``-j 3``, beside the top's flow)
+     - 1 h 7 min 31 s
+     - 14 min at ``-j 5``
+   * - top floorplan, placement
+     - 3 min, 14 min
+     - 18 s, about 4 min
+   * - top tree and its shift repair
+     - 18 min, then 7 min of status sessions
+     - 4 min 12 s and its shift repair
+   * - top global route
+     - TOP_GRT_TIME
+     - 29 min 7 s
+   * - top detailed route
+     - TOP_ROUTE_TIME
+     - 1 h 0 min 24 s
+
+The machine runs every stage 2.2 to 3 times as long as the one before, which makes the projection of ``make signoff``
+on it about 13 hours: about 2 hours to the partition's views, 7 to 8 for the top's flow and 4 for the top's sign-off
+run. Every figure of the build that is read so far equals the sixth pass's: the partition's final status (setup
++25.1 ps, ``rx_fclk`` +224.4 ps, hold +6.5 ps, 21,294 cells, 3,332.3 um2) and the top's tree status (setup -0.2 ps,
+hold -5.6 ps on ``core_clk``, 43,907 cells), so the flow repeats exactly at these thread counts on the new machine.
+
+The partition's sign-off on this build: **SIGNOFF PASS bnd_channel: 28 passed**; not applicable: frozen, macros,
+antenna, rebuilt, levels, faults. Setup +28.5 ps, hold +6.5 ps, 8.40 mW, 17,862 synthesized cells, as in the sixth
+pass. Its hand-off views, scan shift (``SCAN SHIFT PASS 4 chains, 1585 cycles``), own checks (well taps: 213 n-wells,
+all tapped) and floorplan checks (27 rules, 0 failed) pass.
+
+TOP_STATE_PARAGRAPH
+
+Class 3 again: the egress window
+--------------------------------
+
+``flow/erdenet_bnd/egress_window.tcl`` (``make egress-window``) reads, for each of the 86 registers that
+``m_axis_tready`` reaches, its setup slack at SS and hold slack at FF from the port in ``func``, and their sum: the
+window within which a delay on the register's data path can move the two. On the tree stage's database of this build
+(``4_1_cts.odb``, wires estimated from placement, the constraints read after the wires as in the ECO) the windows run
+from 18.9 to 53.8 ps; the worst setup and hold of the whole stage (-0.2 and -5.6 ps) are among them. The narrowest is
+``u_egress.g_group[8].select[2]`` (setup +18.0, hold +0.8 ps), whose paths, read in full, show where its window goes
+(ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ps
+   * - period less the port's 612 ps, uncertainty (30 and 10) and the flop's setup and hold (31.8 and 6.2)
+     - 251.2
+   * - data path from the port: 179.7 at SS, late, less 63.7 at FF, early
+     - -116.0
+   * - the register's clock against the reference's (``u_egress.g_group[4].select[0]``): 69.6 earlier at SS, early
+       against late, and 46.7 later at FF, late against early
+     - -116.3
+   * - window
+     - 18.9
+
+- At SS the data path runs through ``place28672``, a BUFx2 that drives 17 loads at a slew of 128.5 ps and takes
+  84.3 ps alone; at FF the shortest path takes another branch of the same fanout tree. The port's fanout tree spreads
+  between the corners by 116 ps.
+- The register (on ``tap_3_north_free``) and the reference (on ``tap_4_north_free``) share the clock path only to the
+  H-tree's first buffer (90.8 ps at SS), and both stand behind seven BUFx4 delay buffers. Of the clock term, about 81 ps
+  is the 5% derate on the two paths below that buffer at both corners, for which the timer credits no common path
+  (``clock reconvergence pessimism 0.0`` against a reference pin), and 35 ps the two branches' own skew (21 ps at SS,
+  14 ps at FF, without derate).
+
+Trials on the same database, in the same probe (``WINDOW_TRIAL_MASTERS``, ``WINDOW_TRIAL_READY``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - windows
+     - worst setup / hold
+   * - as built
+     - 18.9 to 53.8
+     - -0.2 / -5.6
+   * - the 23 delay buffers above the registers and off the reference's path as HB1xp67
+     - 23.6 to 68.8
+     - -8.0 / -5.6
+   * - the same as HB2xp67, HB4xp67
+     - 23.6 to 91.9, 23.6 to 141.6
+     - +4.2 / -31.6, +4.2 / -155.7
+   * - the same as BUFx2
+     - 12.7 to 49.0
+     - -35.2 / -5.6
+   * - setup repaired with ``m_axis_tready``'s maximum delay at 652 ps, windows read at 612 ps
+     - **38.3 to 82.6**
+     - +31.4 / -7.1 (no cell added: the repair resized the fanout tree)
+
+HB delay cells in place of the BUFx4 chains, which slow the clock more at SS than at FF, widen the broad windows but
+the narrowest by 4.7 ps only, since its window goes mostly to the data path and the derate. Resizing the port's fanout
+tree for setup against a tighter budget widens the narrowest by 19.4 ps. The ECO's func round now does that ahead of
+its hold repair (``ECO_EGRESS_WIDEN`` = 40 ps, reason in ``flow/erdenet_bnd/eco.tcl``). Not done: it has not run on a
+routed database, and the flat check's allowances (15 ps of setup and 12 of hold) still ask for 27 ps of each window
+beyond sign-off's, so the narrowest registers may close at sign-off and not in flat timing. The tree stage's repair,
+where the global route's hold repair also stalls on ``u_egress.g_group[3].select[2]`` (-12.6 ps through 1,550 of its
+iterations on this build), would be the earlier place for the same step; it was not moved there, since that would
+rebuild the top from its tree. A clock for the egress registers that shares more of its path with the reference, or a
+reference that the timer credits as common, would give back up to 81 ps of derate.

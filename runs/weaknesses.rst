@@ -1,0 +1,56 @@
+Known weaknesses
+================
+
+Weaknesses of the design, its flow and its checks that are known and not removed, with the run or reading that showed
+each. The README keeps the shortest of them; the misses that fail a check are rows of the project's list of misses
+(``signoff/pending``), not entries here.
+
+Design and test
+---------------
+
+- The scan chains are not balanced: the partition's rx chain is 653 flops against 1,374 to 1,458 for the others.
+- No capture cycle is timed or simulated: the requirements give two modes, ``func`` and ``shift``.
+- At the top, the shift simulation reads only the top's own scan flops in place; the partitions' flops are read in place
+  in the partition's own run, and at the top only through ``scan_out``.
+- The shift bench's per-chain queues are indexed inside a loop in the way that Verilator 5.046 mishandled in a small
+  test, so that part of the bench rests on its printed results.
+- The top instantiates its eight partitions and SRAM pairs written out by name, which the duplicates report shows as
+  repetition.
+
+Flow
+----
+
+- A detailed route of the top passes over the whole die: 1 h 0 min at 12 threads for the sixth pass, 1 h 29 min for
+  the fifth. The ECO's detailed route does so too, whatever the number of nets: its first pass took 47 min at 4 threads
+  for 3,598 nets on the fifth pass's rounds, and 14 min at 12 threads for 2,955 on the sixth's (record Sixth pass: the
+  closure classes, class 4).
+- Fill puts 3.56 million single and half-site fillers into the top, which slows every check of its layout; the top's
+  sign-off run took 1 h 36 min at ``-j 10`` on the fifth pass, its lvs group 72 min of it.
+- The ECO's egress allowances (15 ps setup, 12 ps hold) are fixed figures read on the fifth pass, not measured on the
+  database that they repair. Its ``ring_in`` hold allowance is the larger of the two corners' leads, so it over-repairs
+  at FF.
+- The ECO's delay-cell fallback for endpoints that ``repair_timing`` leaves (RSZ-0064) asks for the cell's delay plus
+  20 ps of setup slack, so an endpoint whose setup and hold slack together are smaller than that is left.
+- The repair at global route spends about a quarter of its ``repair_timing`` time on one hold endpoint,
+  ``u_egress.consumed``, that it can't repair (fourth pass).
+- The tree stage balances branch means and leaves the registers of the cloned read-tree gates up to 43 ps after its
+  target; the top's ring registers come 90 to 180 ps after the partitions' in ``func``, behind the delay buffers that
+  align them in ``shift``.
+- The status line of each top stage times the flow's written SDC and routes global routing again; the ECO stage's
+  status line gives 0 s as its time.
+- A trial of the ECO rounds of commit b3b99e2 moved the ``core_clk`` and ``ring_clk`` pins 7.8 ps earlier at SS in the
+  func round with no clock net changed; not explained.
+- The ECO scripts repeat two small pieces, legalizing with every other cell locked (three places) and taking delay
+  buffers out of a chain (two), as the duplicates report shows.
+- The partition ECO repairs only misses, so the 4 to 6 ps that flat timing takes from hold inside a block are left to
+  the flat check.
+- The flow's own IR reading at the top takes the default activity, which gives the clock and read-tree cells about
+  twice the workload's current (record Sixth pass: the closure classes, class 7); a ``VDD`` rail segment under
+  ``u_buf4.u_lo`` is fed only from its ends.
+
+Checks
+------
+
+- The well-tap check finds a tap by its cell name and checks neither distance nor the tap's own layers.
+- The own flat shift check timed only the registers outside clock gates until the sixth pass (24,874 of 55,566 hold
+  endpoints on the fifth pass's top), so the fifth pass's shift figures in the records are partial.

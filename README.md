@@ -10,19 +10,20 @@ Erdenet-BND is the packet bonding reassembler of a 400G bonding chip. It receive
 The picture is the final top of its fifth pass (680.1 x 309.1 um, flow 997febf, ECO route 14ba6d1), with its wiring
 and supply straps.
 
-**The design is not signed off.** The channel partition's sixth pass (commit 192ad85, rebuilt from its floorplan)
-gives **SIGNOFF PASS** (28 checks passed; setup +28.5 ps at SS, hold +6.5 ps at FF). The top's last complete pass, the
-fifth, gives SIGNOFF FAIL (slack -3.9 ps of setup at SS at `m_axis_tready`, lvs open on the tool's wells item). Its
-sixth pass, on this partition and with the fixes of the record Sixth pass: the closure classes (commit 93f411e), has
-been through its placement, tree stage, global route and detailed route (0 router markers in 1 h 0 min at 12 threads;
-status at SS: setup -1.8 ps, hold -16.4 ps on `core_clk`, against -20.5 and -17.2 ps in the fifth pass); its ECO was
-running when this was written, and its final database, own checks and sign-off have not run. The RTL of both levels is frozen at commit 00d6b5e.
+**The design is not signed off.** The channel partition gives **SIGNOFF PASS** (28 checks; setup +28.5 ps at SS,
+hold +6.5 ps at FF), on its sixth pass (commit 192ad85) and again from a clean checkout at commit c18f269. The top's
+last complete pass, the fifth, gives SIGNOFF FAIL (setup -3.9 ps at SS from `m_axis_tready`; lvs open on the tool's
+wells item). Its sixth pass, with the fixes of the record Sixth pass: the closure classes, repeats exactly from a clean
+checkout and was in its global route when this was written: on this machine each stage takes 2.2 to 3 times as long
+as before, so one `make signoff` takes about 13 hours and the top's ECO, final database and sign-off have not run on
+this pass. The RTL of both levels is frozen at commit 00d6b5e.
 
 ## Targets and results
 
 Each figure names the run and commit that made it; the records are in `runs/`. Figures of the top rest on the
 partition's timing view and the SRAM's typical view and are estimates. "Sixth pass" is the partition of commit
-192ad85; "fifth pass" is the top of flow 997febf and ECO route 14ba6d1, on the previous partition.
+192ad85, rebuilt to the same figures from a clean checkout at c18f269; "fifth pass" is the top of flow 997febf and ECO
+route 14ba6d1, on the previous partition.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
@@ -31,7 +32,7 @@ partition's timing view and the SRAM's typical view and are estimates. "Sixth pa
 | first beat after its tag is expected | at most 7 cycles | 7 cycles | unit simulation of the top, 59e2d95 |
 | single-beat packets back to back | no idle cycle | 0 idle cycles | bench `backpressure`, 00d6b5e |
 | coverage, both levels | 90% of lines and branches | 100% and 100% (one unreachable arm excluded) | sign-off coverage, 00d6b5e |
-| sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed: setup +28.5 ps at SS, hold +6.5 ps at FF, drc, lvs (wells included) and ir pass; figures in runs/signoff.csv | partition sixth pass, 192ad85 |
+| sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed: setup +28.5 ps at SS, hold +6.5 ps at FF, drc, lvs (wells included) and ir pass; figures in runs/signoff.csv | partition sixth pass, 192ad85; the same figures from a clean checkout at c18f269 |
 | partition timing, flat over the partition | met | setup +28.5 ps at SS, hold +6.5 ps at FF in func; shift hold +6.5 ps at FF | own flat check, partition sixth pass, 192ad85 |
 | partition size and utilization | about 20,000 cells, 58% starting | 21,294 cells; 58.0% starting, 65.2% final | partition sixth pass, 192ad85 |
 | ingress, partition alone | skew +-100 ps, spread 80 ps, insertion 350 ps | skew -63.7 to -0.9 ps at SS, -41.5 to -10.7 ps at FF; spread 3.7 ps; `rx_fclk` insertion 96.1 ps at SS | own ingress and clock checks, partition sixth pass, 192ad85 |
@@ -45,7 +46,7 @@ partition's timing view and the SRAM's typical view and are estimates. "Sixth pa
 | `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 57.1 ps and 522.1 ps at SS, 62.1 ps and 365.9 ps at FF | own clock check, top fifth pass |
 | a partition's `ring_clk` and `scan_clk` pins against its `core_clk` pin in shift | within +-80 ps, early against late | `u_chan0` -61.9 to +18.9 ps at SS, -48.1 to +6.5 ps at FF | own clock check in shift, top fifth pass, check of 4dd4677 |
 | top size | plan: about 30,500 synthesized, 48,000 placed | 30,551 synthesized, 46,210 routed, 47,958 after the ECO | top fifth pass (Erdenet-BND plan as built, section Sizes) |
-| static IR drop | 1% partition, 2% top | sign-off's ir group passes both levels: top 1.01% on `VDD`, 0.37% on `VSS`; the flow's own report reads 2.63% at the top and 1.43% at the partition, at SS with default activity (pending row ir_flow) | top fifth pass; partition third route |
+| static IR drop | 1% partition, 2% top | sign-off's ir group passes both levels: top 1.01% on `VDD`, 0.37% on `VSS`; the flow's own report reads 2.63% at the top, which its own grid model gives as 1.12% with sign-off's workload currents at SS (record Sixth pass: the closure classes, class 7), and 1.43% at the partition (pending row ir_flow) | top fifth pass; partition third route |
 
 ## What is closed and what is open
 
@@ -57,24 +58,16 @@ checks; the project's own checks, each seen to fail on a bad input.
 
 Open, each with a row in `signoff/pending`: the top's sign-off (top_signoff), its lvs wells item (reason `tool:`), flat
 timing of the whole hierarchy (flat_timing) and the ingress at the top (ingress_skew), each last read on the fifth pass
-and fixed at its cause for the sixth; the flow's own IR reading against sign-off's (ir_flow); the ECO's detailed route
-over the whole die (eco_route); and the wall time of `make signoff` from a clean checkout (wall_time).
+and fixed at its cause for the sixth; the flow's own IR reading at the partition (ir_flow); the ECO's detailed route over
+the whole die (eco_route); and the wall time of `make signoff` from a clean checkout (wall_time), about 13 hours on
+this machine.
 
-Known weaknesses:
-- The scan chains are not balanced (the partition's rx chain is 653 flops against 1,374 to 1,458).
-- No capture cycle is timed or simulated: the requirements give two modes, func and shift.
-- The ECO's detailed route at the top passes over the whole die whatever the number of nets: its first pass took 47 min
-  at 4 threads for 3,598 nets on the fifth pass's rounds.
-- Fill puts 3.56 million single and half-site fillers into the top, which slows every check of its layout; the top's
-  sign-off run takes 1 h 36 min at `-j 10`, its lvs group 72 min of it.
-- The ECO's egress allowances (15 ps setup, 12 ps hold) are fixed figures read on the fifth pass, not measured on the
-  database that they repair.
+Known weaknesses, the longest of them (the full list is in the record Known weaknesses):
+- A detailed route of the top, and the ECO's route too, passes over the whole die whatever the number of nets.
+- Fill puts 3.56 million single and half-site fillers into the top, which slows every check of its layout.
+- The ECO's egress allowances are fixed figures read on the fifth pass, not measured on the database that they repair.
+- The scan chains are not balanced, and no capture cycle is timed or simulated.
 - The well-tap check finds a tap by its cell name and checks neither distance nor the tap's own layers.
-- The ECO scripts repeat two small pieces, legalizing with every other cell locked (three places) and taking delay
-  buffers out of a chain (two), as the duplicates report shows.
-- The own flat shift check timed only the registers outside clock gates until this pass (24,874 of 55,566 hold
-  endpoints on the fifth pass's top), so the fifth pass's shift figures in the records are partial.
-- The fifth pass's narrative and its longer list of weaknesses are in the record State of the design at the fifth pass.
 
 ## Using it
 
