@@ -127,10 +127,14 @@ with every SRAM taken at 3 mW. Each level has two readings, and neither includes
      - the flow's final report: the same M6 pin shapes; 25.0 mW at SS with the default switching activity
      - partition third route as rebuilt in the fifth pass
 
-Both readings of each level take the same pins as ideal supplies, so the supply points do not explain why the flow's
-readings are the higher ones. They differ in corner, supply voltage and current model, and the flow's top reading
-leaves out the partitions' current altogether. The sign-off readings rest on the workload's activity and are the ones
-that the project signs off. Summed over the hierarchy they give 1.36% on ``VDD``.
+Both readings of each level take the same pins as ideal supplies. At the top they also take the same grid and find
+the same worst cell, on a ``VDD`` rail segment under the read-tree buffer ``u_buf4.u_lo`` that is fed only from its
+ends over about 40 um: the flow's grid model given sign-off's per-instance currents reads sign-off's 7.05 mV, and
+1.12% with those currents at SS's 0.63 V (run record Sixth pass: the closure classes, class 7). The two top readings
+therefore differ in their current alone: the flow's default activity draws about twice the workload's current in the
+clock and read-tree cells on that segment. The workload's current is the nearer to what the chip will draw, and the
+sign-off readings are the ones that the project signs off; summed over the hierarchy they give 1.36% on ``VDD``. The
+partition's two readings have not been traced the same way.
 
 The chip will see neither model exactly. Both hold every pin shape at the ideal supply, while the chip's supply reaches
 the pins through its own grid above M7 and its bumps, whose layout and resistance are not known here. The shares above
@@ -457,6 +461,7 @@ items that stand open in the project's list of misses are these:
        estimate
      - top fifth pass
 
-The flow's own IR reading of the top (2.63%, see `Power`_) is above the top's share, while sign-off's reading passes.
+The flow's own IR reading of the partition (1.43%, see `Power`_) is above the partition's share, while sign-off's
+reading passes; at the top the flow's higher reading comes from its default activity (see `Power`_).
 Scan shift through all 36 chains, the whole hierarchy's clock trees, the SLVT share and the well taps pass on the top
 fifth pass.
