@@ -327,10 +327,10 @@ beside the top's global route at 2 threads. Stage times on this machine, from ea
      - 18 min, then 7 min of status sessions
      - 4 min 12 s and its shift repair
    * - top global route
-     - TOP_GRT_TIME
+     - 1 h 1 min 22 s
      - 29 min 7 s
    * - top detailed route
-     - TOP_ROUTE_TIME
+     - not ended: its first pass stood at 90% with 12,337 violations after 61 min (12 threads)
      - 1 h 0 min 24 s
 
 The machine runs every stage 2.2 to 3 times as long as the one before, which makes the projection of ``make signoff``
@@ -344,7 +344,13 @@ antenna, rebuilt, levels, faults. Setup +28.5 ps, hold +6.5 ps, 8.40 mW, 17,862 
 pass. Its hand-off views, scan shift (``SCAN SHIFT PASS 4 chains, 1585 cycles``), own checks (well taps: 213 n-wells,
 all tapped) and floorplan checks (27 rules, 0 failed) pass.
 
-TOP_STATE_PARAGRAPH
+The top's stages on this build equal the sixth pass's to the tenth of a picosecond: the tree stage reads setup -0.2 ps
+and hold -5.6 ps on ``core_clk``, the global route setup -26.8 ps (TNS -1,086.2 ps) and hold -15.7 ps (TNS -429.7
+ps) with 0 overflow. The global route's hold repair found 2,165 endpoints under its 10 ps margin and ended at -12.6 ps
+at ``u_egress.g_group[3].select[2]`` (RSZ-0064), with one hold buffer inserted and 39 cells resized, after its
+iterations from about the 1,270th to the end had all named that endpoint. The detailed route started at 07:20; its first pass stood at 90% of its boxes with 12,337 violations at 08:21,
+when this record was written, and the run ends with the session, so the ECO, final database, hand-off, own checks and
+sign-off of the top have not run on this build.
 
 Class 3 again: the egress window
 --------------------------------
@@ -413,5 +419,14 @@ routed database, and the flat check's allowances (15 ps of setup and 12 of hold)
 beyond sign-off's, so the narrowest registers may close at sign-off and not in flat timing. The tree stage's repair,
 where the global route's hold repair also stalls on ``u_egress.g_group[3].select[2]`` (-12.6 ps through 1,550 of its
 iterations on this build), would be the earlier place for the same step; it was not moved there, since that would
-rebuild the top from its tree. A clock for the egress registers that shares more of its path with the reference, or a
+rebuild the top from its tree.
+
+A trial of that step in the tree stage, ahead of its repair (the same four lines as the ECO's, with 40 ps, put into
+``flow/erdenet_bnd/post_cts.tcl`` of a scratch clone that was not committed, in a build folder of its own on this
+build's placed top, 12 threads), took the tree stage's status from setup -0.2 and hold -5.6 ps to setup +1.1 and hold
+-2.0 ps. Its global route's setup repair then ended at +0.1 ps at ``u_sequencer.packet_left[2]``, no longer at an
+egress register, but its hold repair stalled as before, now on ``u_egress.g_group[4].select_low[2]`` at -10.1 ps
+(against -12.6 ps at ``g_group[3].select[2]`` without the step), its iterations from about the 800th to the 2,000th
+all naming that endpoint; the trial was stopped there. The step alone does not open enough window for the global
+route's 10 ps hold margin. A clock for the egress registers that shares more of its path with the reference, or a
 reference that the timer credits as common, would give back up to 81 ps of derate.

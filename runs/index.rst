@@ -227,6 +227,18 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - 0 router markers
      - 45,909 cells, 96,998.9 um2 with macros, 47.0%
      - Sixth pass: the closure classes
+   * - clean-checkout build, sixth pass again
+     - both
+     - c18f269
+     - partition to sign-off, hand-off and own checks; top through global route, its detailed route running when the
+       record was written (the machine 2.2 to 3 times slower)
+     - partition +28.5 (sign-off); top -26.8 / +214.0 (global route status), equal to the sixth pass
+     - top -1,086.2 (global route)
+     - partition +6.5 FF (sign-off); top -15.7 ``core_clk`` (global route status)
+     - 0 (global route)
+     - partition sign-off drc passes
+     - partition 21,294 cells; top 43,907 cells at the tree
+     - Sixth pass: the closure classes, section Clean-checkout build at c18f269
    * - mutants
      - both
      - 5ce3537

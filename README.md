@@ -14,9 +14,11 @@ and supply straps.
 hold +6.5 ps at FF), on its sixth pass (commit 192ad85) and again from a clean checkout at commit c18f269. The top's
 last complete pass, the fifth, gives SIGNOFF FAIL (setup -3.9 ps at SS from `m_axis_tready`; lvs open on the tool's
 wells item). Its sixth pass, with the fixes of the record Sixth pass: the closure classes, repeats exactly from a clean
-checkout and was in its global route when this was written: on this machine each stage takes 2.2 to 3 times as long
-as before, so one `make signoff` takes about 13 hours and the top's ECO, final database and sign-off have not run on
-this pass. The RTL of both levels is frozen at commit 00d6b5e.
+checkout through its global route and was in its detailed route when this was written: on this machine each stage
+takes 2.2 to 3 times as long as before, so one `make signoff` takes about 13 hours, and the top's ECO, final database
+and sign-off have not run on this pass. The egress registers that `m_axis_tready` reaches have 19 to 54 ps between
+setup at SS and hold at FF, which the ECO now widens ahead of its hold repair (record Sixth pass: the closure classes,
+section Class 3 again). The RTL of both levels is frozen at commit 00d6b5e.
 
 ## Targets and results
 
