@@ -25,9 +25,11 @@ if {![info exists ::timing_view]} {
 source /opt/signoff/sdc.tcl
 
 # ingress
-# The bus is launched on the falling edge and is valid from 300 ps before to 300 ps after the rising edge at the pin.
+# The bus is launched on the falling edge and is valid from 300 ps before to 300 ps after the rising edge at the top's
+# pin. The top's route of about 5 um to the partition's pin adds at most 10 ps to the data, so the latest arrival here
+# is 10 ps later than at the top's pin.
 set ingress [get_ports {rx_data[*] rx_ctrl[*]}]
-set_input_delay -clock rx_fclk -clock_fall -max 340 $ingress
+set_input_delay -clock rx_fclk -clock_fall -max 350 $ingress
 set_input_delay -clock rx_fclk -clock_fall -min -340 $ingress
 
 # line write, descriptors and line release

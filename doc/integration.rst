@@ -264,8 +264,9 @@ which the ingress report judges for every channel. In the top fifth pass that sk
 channels and is open (see `Sign-off state`_). On the egress side, the path from ``m_axis_tready`` misses sign-off's
 setup by 3.9 ps at SS (estimate on the partition's views).
 
-The partition's own ports face the top only. Its budgets are in its constraints: ``rx_data`` and ``rx_ctrl`` as at the
-top, the line write, descriptor and status outputs at a maximum of 517.6 ps and its ``wr_ready``, ``desc_credit`` and
+The partition's own ports face the top only. Its budgets are in its constraints: ``rx_data`` and ``rx_ctrl`` at a maximum of
+350 ps and a minimum of -340 ps against the falling edge of ``rx_fclk``, 10 ps later than at the top's pins for the
+top's route, the line write, descriptor and status outputs at a maximum of 517.6 ps and its ``wr_ready``, ``desc_credit`` and
 ``free_ptr`` inputs at 376.5 ps against its own ``core_clk``, and every port at 5 ns against ``scan_clk`` in
 ``shift``.
 

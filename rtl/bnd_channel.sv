@@ -49,7 +49,6 @@ module bnd_channel #(
   logic          rx_rst;
   logic          core_rst;
   logic          chan_rst;
-  logic          chan_released;
   logic          ring_rst;
 
   logic [71:0]   rx_word;
@@ -79,7 +78,7 @@ module bnd_channel #(
   logic [38:0]   stage_desc;
   logic          push_valid;
   logic [7:0]    push_end;
-  logic [7:0]    next_line;
+  logic [7:0]    write_end;
   logic          drop_start;
   logic          drop_line;
   logic [CW-1:0] held;
@@ -121,7 +120,7 @@ module bnd_channel #(
     .clk        (core_clk),
     .arst_n     (rx_released & core_rst_n),
     .scan_mode  (scan_mode),
-    .sync_rst_n (chan_released),
+    .sync_rst_n (),
     .rst        (chan_rst)
   );
 
@@ -190,10 +189,10 @@ module bnd_channel #(
     .end_valid   (end_valid),
     .end_err     (end_err),
     .end_len     (end_len),
-    .free_line   (free_line),
     .held        (held),
     .delivered   (delivered),
     .writer_room (writer_room),
+    .line_written (wr_valid & wr_ready),
     .push_valid  (push_valid),
     .push_end    (push_end),
     .place_valid (place_valid),
@@ -205,7 +204,7 @@ module bnd_channel #(
     .place_first (place_first),
     .place_len   (place_len),
     .place_err   (place_err),
-    .next_line   (next_line),
+    .write_end   (write_end),
     .drop_start  (drop_start),
     .drop_line   (drop_line)
   );
@@ -221,6 +220,7 @@ module bnd_channel #(
     .place_addr  (place_addr),
     .place_data  (place_data),
     .place_desc  ({place_tag, place_first, place_len, place_err}),
+    .free_line   (free_line),
     .room        (writer_room),
     .wr_valid    (wr_valid),
     .wr_ready    (wr_ready),
@@ -252,12 +252,14 @@ module bnd_channel #(
     .delivered   (delivered)
   );
 
-  // taken from the synchronizer ahead of its two reset stages, so that it falls before the core side leaves reset
+  // Rises only once the core side is in reset, from rst after the synchronizer's plain stages, with the FIFO empty
+  // and no push in the writer's last cycle; falls as the core side leaves reset. A descriptor is never delivered
+  // after it has risen.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       desc_down <= 1'b1;
     end else begin
-      desc_down <= ~chan_released & (held == '0);
+      desc_down <= chan_rst & (desc_down | ((held == '0) & ~push_valid));
     end
   end
 
@@ -296,7 +298,7 @@ module bnd_channel #(
     .desc_err   (desc_err),
     .drop_start (drop_start),
     .drop_line  (drop_line),
-    .next_line  (next_line),
+    .write_end  (write_end),
     .free_line  (free_line),
     .held       (held),
     .reg_addr   (reg_addr),

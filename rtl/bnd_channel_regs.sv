@@ -8,7 +8,7 @@ module bnd_channel_regs #(
   input  logic          desc_err,
   input  logic          drop_start,
   input  logic          drop_line,
-  input  logic [7:0]    next_line,
+  input  logic [7:0]    write_end,
   input  logic [7:0]    free_line,
   input  logic [CW-1:0] held,
   input  logic [3:0]    reg_addr,
@@ -57,7 +57,7 @@ module bnd_channel_regs #(
     end
   end
 
-  assign status = {10'd0, 6'(held), free_line, next_line};
+  assign status = {10'd0, 6'(held), free_line, write_end};
 
   // read data; every register is read-only, so writes are ignored
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module bnd_line_writer (
   input  logic [7:0]   place_addr,
   input  logic [511:0] place_data,
   input  logic [38:0]  place_desc,
+  input  logic [7:0]   free_line,
   output logic         room,
   output logic         wr_valid,
   input  logic         wr_ready,
@@ -21,8 +22,14 @@ module bnd_line_writer (
 );
 
   // The head entry drives the line write port. An entry without a line carries the descriptor of a
-  // packet that stored no payload, and leaves in the cycle after it reaches the head.
+  // packet that stored no payload, and leaves in the cycle after it reaches the head. A line is
+  // offered only once the top has released its address: the head is the oldest line not written, so
+  // free_line never passes it, and its address is released when its next address differs from
+  // free_line. free_line only moves on, so an offer stands until it is taken.
   logic         head_full;
+  logic         head_line;
+  logic         head_line_next;
+  logic [7:0]   head_addr_next;
   logic         head_push;
   logic         spare_full;
   logic         spare_line;
@@ -36,18 +43,21 @@ module bnd_line_writer (
   logic         head_full_next;
   logic         spare_full_next;
 
-  assign retire = (wr_valid & wr_ready) | (head_full & ~wr_valid);
+  assign retire = (wr_valid & wr_ready) | (head_full & ~head_line);
   assign room = ~spare_full;
   assign load_head = (retire | ~head_full) & (spare_full | place_valid);
   assign load_spare = place_valid & head_full & ~retire;
 
   assign head_full_next = (retire | ~head_full) ? (spare_full | place_valid) : 1'b1;
   assign spare_full_next = spare_full ? ~retire : load_spare;
+  assign head_line_next = load_head ? (spare_full ? spare_line : place_line) : head_line & ~retire;
+  assign head_addr_next = load_head ? (spare_full ? spare_addr : place_addr) : wr_addr;
 
   // entry state
   always_ff @(posedge clk) begin
     if (rst) begin
       head_full  <= 1'b0;
+      head_line  <= 1'b0;
       wr_valid   <= 1'b0;
       head_push  <= 1'b0;
       spare_full <= 1'b0;
@@ -58,11 +68,11 @@ module bnd_line_writer (
       head_full  <= head_full_next;
       spare_full <= spare_full_next;
       wr_full    <= head_full_next & spare_full_next;
+      head_line  <= head_line_next;
+      wr_valid   <= head_line_next & (head_addr_next + 8'd1 != free_line);
       if (load_head) begin
-        wr_valid  <= spare_full ? spare_line : place_line;
         head_push <= spare_full ? spare_push : place_push;
       end else if (retire) begin
-        wr_valid  <= 1'b0;
         head_push <= 1'b0;
       end
       if (load_spare) begin
@@ -75,8 +85,8 @@ module bnd_line_writer (
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_addr <= '0;
-    end else if (load_head) begin
-      wr_addr <= spare_full ? spare_addr : place_addr;
+    end else begin
+      wr_addr <= head_addr_next;
     end
   end
 
@@ -125,6 +135,6 @@ module bnd_line_writer (
   // descriptor stage and push
   assign stage_valid = head_full & head_push;
   assign push_valid = retire & head_push;
-  assign push_end = wr_addr + {7'd0, wr_valid};
+  assign push_end = wr_addr + {7'd0, head_line};
 
 endmodule

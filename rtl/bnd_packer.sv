@@ -13,10 +13,10 @@ module bnd_packer #(
   input  logic          end_valid,
   input  logic          end_err,
   input  logic [13:0]   end_len,
-  input  logic [7:0]    free_line,
   input  logic [CW-1:0] held,
   input  logic          delivered,
   input  logic          writer_room,
+  input  logic          line_written,
   input  logic          push_valid,
   input  logic [7:0]    push_end,
   output logic          place_valid,
@@ -28,7 +28,7 @@ module bnd_packer #(
   output logic [7:0]    place_first,
   output logic [13:0]   place_len,
   output logic          place_err,
-  output logic [7:0]    next_line,
+  output logic [7:0]    write_end,
   output logic          drop_start,
   output logic          drop_line
 );
@@ -44,7 +44,7 @@ module bnd_packer #(
   logic          finish_err;
   logic [13:0]   finish_len;
   logic [7:0]    committed;
-  logic [7:0]    line_after;
+  logic [7:0]    next_line;
   logic [CW-1:0] reserved;
 
   logic          start_ok;
@@ -52,7 +52,6 @@ module bnd_packer #(
   logic          want_line;
   logic          want_token;
   logic          staged_free;
-  logic          line_fits;
   logic          stage_line;
   logic          stage_token;
   logic          stage;
@@ -79,13 +78,14 @@ module bnd_packer #(
 
   // A placed line waits in the staging register for room in the writer. The writer keeps a line
   // until it holds two, so without this stage the last line of a packet, which can follow the line
-  // before it within two cycles, would find no room while the top cedes one cycle in eight.
+  // before it within two cycles, would find no room while the top cedes one cycle in eight. A line
+  // takes its address here; the writer holds it until the top has released that line, so a frame is
+  // dropped only when the writer and the staging register are all taken.
   assign staged_free = ~staged | writer_room;
-  assign line_fits = staged_free & (line_after != free_line);
-  assign stage_line = want_line & line_fits;
+  assign stage_line = want_line & staged_free;
   assign stage_token = want_token & staged_free;
   assign stage = stage_line | stage_token;
-  assign drop_line = (want_line & ~line_fits) | (want_token & ~staged_free);
+  assign drop_line = (want_line | want_token) & ~staged_free;
 
   // line assembly and staging, one clock gate for each word of a line
   assign take_word = pay_valid & active;
@@ -207,17 +207,22 @@ module bnd_packer #(
     end
   end
 
-  // line_after is next_line + 1, kept in step to shorten the placement check
+  // the line after the last line written, rewound with next_line by a receive reset
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_line  <= committed;
-      line_after <= committed + 8'd1;
+      write_end <= committed;
+    end else if (line_written) begin
+      write_end <= push_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_line <= committed;
     end else if (stage_line) begin
-      next_line  <= line_after;
-      line_after <= line_after + 8'd1;
+      next_line <= next_line + 8'd1;
     end else if (drop_line && placed) begin
-      next_line  <= packet_line;
-      line_after <= packet_line + 8'd1;
+      next_line <= packet_line;
     end
   end
 

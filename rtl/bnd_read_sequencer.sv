@@ -18,9 +18,7 @@ module bnd_read_sequencer (
   output logic [7:0]  read_line,
 
   output logic [7:0]  read_hit,
-  output logic [7:0]  read_start,
   output logic [7:0]  packet_hit,
-  output logic [7:0]  packet_start,
 
   output logic [15:0] beat_tag,
   output logic        beat_last,
@@ -133,7 +131,6 @@ module bnd_read_sequencer (
       packet_left <= fire_beats_m1;
       packet_tag <= fire_tag;
       packet_bytes <= fire_bytes;
-      packet_start <= fire_line;
     end
   end
 
@@ -150,14 +147,12 @@ module bnd_read_sequencer (
     if (issue_next) begin
       read_channel <= packet_channel;
       read_line <= packet_line + 8'd1;
-      read_start <= packet_start;
       read_tag <= packet_tag;
       read_last <= packet_last;
       read_bytes <= packet_bytes;
     end else if (fire) begin
       read_channel <= fire_channel;
       read_line <= fire_line;
-      read_start <= fire_line;
       read_tag <= fire_tag;
       read_last <= fire_single;
       read_bytes <= fire_bytes;

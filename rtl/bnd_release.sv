@@ -8,9 +8,8 @@ module bnd_release (
   input  logic [7:0] head_beats_m1,
 
   input  logic       read_hit,
-  input  logic [7:0] read_start,
   input  logic       packet_hit,
-  input  logic [7:0] packet_start,
+  input  logic [7:0] read_line,
 
   output logic [7:0] free_ptr
 );
@@ -29,14 +28,13 @@ module bnd_release (
     end
   end
 
-  // hold the start of the oldest packet with a line still to read, else release everything popped
+  // While a packet of the channel is read, release every line before the last line whose read was
+  // issued (read_line holds it between reads); else release everything popped.
   always_ff @(posedge clk) begin
     if (rst) begin
       free_ptr <= '0;
-    end else if (read_hit) begin
-      free_ptr <= read_start;
-    end else if (packet_hit) begin
-      free_ptr <= packet_start;
+    end else if (read_hit || packet_hit) begin
+      free_ptr <= read_line;
     end else if (discard) begin
       free_ptr <= head_end;
     end else begin

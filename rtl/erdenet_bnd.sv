@@ -136,9 +136,7 @@ module erdenet_bnd (
 
   logic [7:0]              read_line;
   logic [7:0]              read_hit;
-  logic [7:0]              read_start;
   logic [7:0]              packet_hit;
-  logic [7:0]              packet_start;
   logic [15:0]             beat_tag;
   logic                    beat_last;
   logic [5:0]              beat_bytes;
@@ -603,9 +601,8 @@ module erdenet_bnd (
       .head_line     (head_line[c]),
       .head_beats_m1 (head_beats_m1[c]),
       .read_hit      (read_hit[c]),
-      .read_start    (read_start),
       .packet_hit    (packet_hit[c]),
-      .packet_start  (packet_start),
+      .read_line     (read_line),
       .free_ptr      (free_ptr[c])
     );
   end
@@ -691,9 +688,7 @@ module erdenet_bnd (
     .consumed      (consumed),
     .read_line     (read_line),
     .read_hit      (read_hit),
-    .read_start    (read_start),
     .packet_hit    (packet_hit),
-    .packet_start  (packet_start),
     .beat_tag      (beat_tag),
     .beat_last     (beat_last),
     .beat_bytes    (beat_bytes)

@@ -18,11 +18,12 @@ sdc = ["constraints/bnd_channel.func.sdc"]
 name = "shift"
 sdc = ["constraints/bnd_channel.shift.sdc"]
 
-# ingress, valid from 300 ps before to 300 ps after the rising edge at the pin
+# ingress, valid from 300 ps before to 300 ps after the rising edge at the top's pin, and up to 10 ps later here
+# after the top's route
 [[timing.port]]
 name = ["rx_data*", "rx_ctrl*"]
 modes = ["func"]
-input_ns = [-0.340, 0.340]
+input_ns = [-0.340, 0.350]
 
 # port budgets towards the top, from the top's core_clk paths split at the partition's pins
 [[timing.port]]
