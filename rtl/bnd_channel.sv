@@ -49,6 +49,7 @@ module bnd_channel #(
   logic          rx_rst;
   logic          core_rst;
   logic          chan_rst;
+  logic          chan_rst_early;
   logic          ring_rst;
 
   logic [71:0]   rx_word;
@@ -121,6 +122,7 @@ module bnd_channel #(
     .arst_n     (rx_released & core_rst_n),
     .scan_mode  (scan_mode),
     .sync_rst_n (),
+    .rst_early  (chan_rst_early),
     .rst        (chan_rst)
   );
 
@@ -253,13 +255,14 @@ module bnd_channel #(
   );
 
   // Rises only once the core side is in reset, from rst after the synchronizer's plain stages, with the FIFO empty
-  // and no push in the writer's last cycle; falls as the core side leaves reset. A descriptor is never delivered
-  // after it has risen.
+  // and no push in the writer's last cycle, so that no descriptor is delivered after it has risen. Falls with the
+  // first plain stage, one cycle before the core side leaves reset, so that the merge sees the channel up before the
+  // parser can take a word. It samples that stage as rst does, as a second stage behind it.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       desc_down <= 1'b1;
     end else begin
-      desc_down <= chan_rst & (desc_down | ((held == '0) & ~push_valid));
+      desc_down <= chan_rst & chan_rst_early & (desc_down | ((held == '0) & ~push_valid));
     end
   end
 

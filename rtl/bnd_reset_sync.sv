@@ -3,6 +3,7 @@ module bnd_reset_sync (
   input  logic arst_n,
   input  logic scan_mode,
   output logic sync_rst_n,
+  output logic rst_early,
   output logic rst
 );
 
@@ -28,6 +29,8 @@ module bnd_reset_sync (
     pipe <= {pipe[0], ~released};
   end
 
+  // the first plain stage, one cycle ahead of rst, for a flag that has to lead the domain out of reset
+  assign rst_early = pipe[0];
   assign rst = pipe[1];
 
 endmodule
