@@ -358,8 +358,10 @@ register stages. The interface document, section Resets, gives what each clears.
 The resets need no order. Each can be asserted alone in mid-traffic, and ``core_rst_n`` also resets every channel's
 receive side. At power-up, hold all of them low for at least 40 ns with every clock running, then release them in any
 order. A channel's core side stays in reset until its receive side has left reset, so a channel whose ``rx_fclk{c}``
-does not run stays in reset and is left out of the merge until it does. No port accepts a transfer while the logic
-behind it is in reset.
+does not run stays in reset and is left out of the merge until it does. Hold ``rx_rst_n{c}`` low while channel *c* is
+not used by the far end or its frames keep failing (its ``BAD`` count rising): a channel out of reset counts towards the
+immediate skip only with a valid head, so otherwise the merge waits ``TIMEOUT`` cycles for each tag that the other
+channels' heads pass, while their buffers fill. No port accepts a transfer while the logic behind it is in reset.
 
 The register ring runs on ``ring_clk`` from ``ring_in_*`` on the west edge through the top's node (node 8) and then
 partitions 0 to 7 to ``ring_out_*`` on the east edge. The chip's host sends one message at a time and waits for it to

@@ -195,11 +195,12 @@ registered on the side that drives it and is sampled on ``core_clk``.
    * - ``desc_down``
      - out
      - 1
-     - the channel is held in reset by its receive side and its descriptor FIFO is empty
+     - the channel's core side is held in reset by its receive side, its descriptor FIFO is empty and no descriptor is
+       left to push
    * - ``free_ptr``
      - in
      - 8
-     - first line still held by the top
+     - first line that the top has not released
 
 The parameter ``DESC_DEPTH`` (default 32, accepted 8 to 32) is the depth of the descriptor FIFO.
 
@@ -225,16 +226,18 @@ interface.
      - ``8'hFF << k``
      - frame bytes in lanes 0 to *k*-1, ``8'hFD`` in lane *k*, ``8'h07`` above
 
-A frame starts at the first data word after a word that holds a control character, and ends at its terminate word. The
-sender leaves at least one idle word after each terminate word. Outside a frame, every word that is not a data word is
+A frame starts at the first data word after a word that holds a control character, and ends at its terminate word. After
+a receive reset, a frame starts only after such a word, so the tail of a frame cut by the reset is ignored. The sender
+leaves at least one idle word after each terminate word. Outside a frame, every word that is not a data word is
 ignored. Inside a frame, a word that is neither a data nor a terminate word (such as one that holds ``8'hFE``) ends the
 frame as malformed.
 
-A frame of *F* bytes is an 8-byte header, *L* = *F* - 12 payload bytes and a 4-byte frame check sequence. Header byte 0 is
-bits 15 to 8 of the sequence tag and byte 1 bits 7 to 0. Header bytes 2 to 7 are not interpreted. The frame check sequence
-is the CRC-32 of IEEE 802.3 (reflected polynomial ``32'hEDB88320``, initial value all ones, result inverted) over the header and
-payload, sent least significant byte first, so that the CRC-32 of a whole good frame leaves the residue ``32'hDEBB20E3`` in the
-register before inversion. *L* may be 1 to 9,600.
+A frame of *F* bytes is an 8-byte header, *L* = *F* - 12 payload bytes and a 4-byte frame check sequence. For a
+malformed frame, *F* counts the bytes before the word that ends it. Header byte 0 is bits 15 to 8 of the sequence tag and
+byte 1 bits 7 to 0. Header bytes 2 to 7 are not interpreted. The frame check sequence is the CRC-32 of IEEE 802.3
+(reflected polynomial ``32'hEDB88320``, initial value all ones, result inverted) over the header and payload, sent
+least significant byte first, so that the CRC-32 of a whole good frame leaves the residue ``32'hDEBB20E3`` in the register
+before inversion. *L* may be 1 to 9,600.
 
 A frame is stored with its error flag set when its check sequence is wrong, when it is malformed, or when *L* is outside 1
 to 9,600. A stored packet's payload starts at byte 0 of a new line, so that it holds ceil(*L*/64) lines. The payload bytes
@@ -242,31 +245,34 @@ stored, given in ``desc_len``, are *L* clipped to 0 to 9,600, and a frame with e
 any other.
 
 A frame is dropped, with no descriptor and with its drop counted, when at its first word the descriptor FIFO has no entry
-that is not already reserved by an earlier frame, or when one of its lines finds the line buffer full or finds the
-writer and the line staging register both occupied. Its tag is then left
-for the skip. A dropped frame's lines are returned at once.
+that is not already reserved by an earlier frame, or when one of its lines finds the writer's two entries and the line
+staging register all occupied, which happens while the line buffer stays full. Its tag is then left for the skip. A
+dropped frame's lines are returned at once.
 
 Line write and release
 ----------------------
 
-Each channel owns 256 lines of 512 bits in the top's SRAM pair. ``free_ptr`` is the first line that the top still holds for
-the channel. The writer places lines in address order and may place a line at address *a* only when *a* + 1 differs from
-``free_ptr`` modulo 256, so that at most 255 lines are in use. A line is written in a cycle in which ``wr_valid`` and
-``wr_ready`` are both high. The writer holds up to two lines and offers the older one. A packet's descriptor enters the
-descriptor FIFO in the cycle in which its last line is written, so ``desc_valid`` for it comes in a later cycle.
+Each channel owns 256 lines of 512 bits in the top's SRAM pair. ``free_ptr`` is the first line that the top has not
+released for the channel. Lines take their addresses in address order. The writer holds up to two lines and offers the
+older one at address *a* (``wr_valid`` high) only when *a* + 1 differs from ``free_ptr`` modulo 256, so that at most 255
+lines are in use; until then the line waits in the writer. A line is written in a cycle in which ``wr_valid`` and
+``wr_ready`` are both high. A packet's descriptor enters the descriptor FIFO in the cycle in which its last line is
+written, so ``desc_valid`` for it comes in a later cycle.
 
-The top moves ``free_ptr`` past a packet's lines in the cycle after the SRAM read of its last line. A packet that the top
+While the top reads a packet, ``free_ptr`` is the line whose SRAM read it issued last, so each line is released when the
+read of the next one is issued, and the packet's last line in the cycle after its read is issued. A packet that the top
 discards (error or late) is released at once if every packet popped before it from the same channel has been read, and
-otherwise together with the last of those reads. ``free_ptr`` therefore moves in buffer order and never past a line that has
-not been read.
+otherwise together with the last of those reads. ``free_ptr`` therefore moves in buffer order and never past a line whose
+read has not been issued.
 
 Descriptors
 -----------
 
 The partition holds up to four descriptor credits, restored to four by a core reset. It delivers a descriptor only while it
 holds a credit and spends one with each. The top returns a credit with one ``desc_credit`` pulse for each head queue entry that
-it pops. ``desc_down`` lets the top leave the channel out of the skip rule while the channel cannot deliver. It falls before the
-channel's core side leaves reset.
+it pops. ``desc_down`` lets the top leave the channel out of the skip rule while the channel cannot deliver. It rises only
+once the core side is in reset with its descriptor FIFO empty and no descriptor left to push, so no descriptor is delivered
+after it has risen, and it falls one ``core_clk`` cycle before the core side leaves reset.
 
 Egress
 ------
@@ -298,8 +304,9 @@ In every cycle in which the merge can issue:
    every channel that is not down has a valid head, or the timeout has expired. A channel is down while ``desc_down`` is
    high and it has no descriptor in its head queue or on its way there.
 5. The timeout counter counts the cycles in which a valid head waits and none matches, or in which an armed late drop is
-   pending. A late drop is armed only when the dropped tag is also 32,768 or more behind the tag last popped from the same
-   channel, which a channel delivering in tag order shows only after a loss of that many tags. A channel that has popped
+   pending. A late drop is armed only when (dropped tag - last tag) mod 65,536 is 32,768 or more, where the last tag is
+   the tag last popped from the same channel, which a channel delivering in tag order shows only after a loss of that
+   many tags. A channel that has popped
    nothing since the core reset never arms one. The counter restarts on
    every match, skip and expiry, and whenever no valid head waits and no late drop is armed. At expiry a waiting head is
    skipped to, and otherwise *E* becomes unset.
@@ -352,7 +359,8 @@ message it sends nothing and discards every message that arrives. A message for 
 or enters reset during the access, is sent on with ``done`` low, and a write may or may not have taken effect. A message
 that returns with ``done`` low reached no node. The host must wait for a message to return before it sends the next one. While ``valid`` is low the other fields are
 undefined.
-Writes to read-only registers and registers not listed are ignored and read as 0. Counters wrap at 2\ :sup:`32`.
+Writes to read-only registers are ignored. Registers not listed read as 0 and ignore writes. Counters wrap at
+2\ :sup:`32`.
 
 Top registers (node 8, ``core_clk`` domain, cleared by ``core_rst_n``):
 
@@ -368,7 +376,8 @@ Top registers (node 8, ``core_clk`` domain, cleared by ``core_rst_n``):
      - ``TIMEOUT``
      - rw
      - 4,096
-     - bits 15 to 0: skip timeout in ``core_clk`` cycles
+     - bits 15 to 0: skip timeout in ``core_clk`` cycles; 0 expires at once, so a waiting head is skipped to as soon as
+       the tree result is current. Bits 31 to 16 read as 0 and ignore writes
    * - 1
      - ``SENT``
      - ro
@@ -393,7 +402,8 @@ Top registers (node 8, ``core_clk`` domain, cleared by ``core_rst_n``):
      - ``STATUS``
      - ro
      - 0
-     - bits 15 to 0 the expected tag, bit 16 set when it is set
+     - bits 15 to 0 the expected tag, bit 16 set when it is set; while it is unset, bits 15 to 0 keep the last expected
+       tag (0 after a core reset)
 
 Partition registers (node ``chan_id``, partition ``core_clk`` domain, cleared by ``core_rst_n`` only):
 
@@ -424,7 +434,7 @@ Partition registers (node ``chan_id``, partition ``core_clk`` domain, cleared by
      - ``STATUS``
      - ro
      - 0
-     - bits 7 to 0 the next line address, bits 15 to 8 ``free_ptr``, bits 21 to 16 descriptors held
+     - bits 7 to 0 the line after the last line written, bits 15 to 8 ``free_ptr``, bits 21 to 16 descriptors held
 
 Resets
 ------
@@ -443,8 +453,9 @@ assertion and release are both seen by every register of the domain in one cycle
      - every ``core_clk`` register of both levels, and every channel's receive side
      - 20 ns
    * - ``rx_rst_n{c}``
-     - channel *c*'s receive side, FIFO, parser, packer and writer; a frame in progress is lost, and the next line address
-       returns to the end of the last delivered packet
+     - channel *c*'s receive side, FIFO, parser, packer and writer; a frame in progress, or one whose last line is still
+       in the writer, is lost, and the next line address returns to the end of the last packet whose descriptor was
+       pushed
      - 8 ``rx_fclk{c}`` cycles
    * - ``ring_rst_n``
      - the ring transport of every node; a message in progress is lost

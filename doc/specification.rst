@@ -64,7 +64,8 @@ Partition pipeline
      - collects payload words into 512-bit lines, a packet starting on a new line
    * - line writer
      - ``core_clk``
-     - holds up to two lines with their addresses and offers the older one on ``wr_*``; sets ``wr_full`` when it holds two
+     - holds up to two lines with their addresses and offers the older one on ``wr_*`` once the top has released its
+       address; sets ``wr_full`` when it holds two
    * - descriptor FIFO
      - ``core_clk``
      - ``DESC_DEPTH`` entries of 39 bits (tag, first line, length, error), pushed in the cycle that the packet's last line
@@ -77,9 +78,11 @@ The rx FIFO depth covers the core side's longest stall. The packer stalls only w
 channel is being read, which lasts at most eight cycles until the next ceded cycle. In that time 5.9 words arrive, and
 the two pointer synchronizers add four ``rx_fclk`` cycles of lag, so 16 entries leave a margin of six words.
 
-A frame's descriptor entry is reserved at its first word and its lines are taken as the packer fills them. A frame that
-finds no free entry or no free line is dropped whole, its lines are returned at once and ``DROPS`` counts it. The line
-buffer holds at most 255 lines, because a line may be placed at address *a* only when *a* + 1 differs from ``free_ptr``.
+A frame's descriptor entry is reserved at its first word, and its lines take their addresses in order as the packer
+fills them. A line waits in the writer until the top has released its address, and the line buffer holds at most 255
+lines, because a line at address *a* is offered only when *a* + 1 differs from ``free_ptr``. A frame that finds no free
+entry, or one of whose lines finds the writer's two entries and the staging register occupied, is dropped whole, its
+lines are returned at once and ``DROPS`` counts it.
 
 Top pipeline
 ------------
@@ -200,9 +203,11 @@ decided with the message model described in `Protocol models`_.
    (sent or dropped late) from the same channel (a distance of 32,768 or more from it). A channel delivers in tag order, so this can only follow a loss of at
    least 32,768 tags. Late heads that are merely stale, because a timeout skip passed them, never arm it, and *E* is kept.
    The top keeps the last popped tag of each channel for this, cleared by ``core_rst_n``.
-5. ``desc_down`` falls two ``core_clk`` cycles before the channel's core side leaves reset. It is taken from the
-   reset-done synchronizer ahead of the two plain stages that release the core side, so the merge sees the channel up
-   before the parser can take the first word of a frame.
+5. ``desc_down`` rises only from ``rst`` of the channel's reset, after the synchronizer's two plain stages, once the core
+   side is in reset, its descriptor FIFO is empty and the writer pushed nothing in that cycle; from then on no
+   descriptor can be pushed, so none is delivered after ``desc_down`` has risen. It falls with the first plain stage, one
+   ``core_clk`` cycle before the core side leaves reset, so the merge's registered copy shows the channel up before the
+   parser can take the first word of a frame.
 6. Tag order holds among the packets sent after the same core reset. A packet on a slow channel at the time of a core reset
    can be sent after packets of later tags that left before the reset.
 7. A core reset during a packet ends the packet without ``m_axis_tlast``. The reset reaches the egress registers through
@@ -230,52 +235,78 @@ Together with the interface document these give the rules of the second review o
      - every synchronous reset comes from ``rst`` of ``bnd_reset_sync``, two plain stages behind the synchronizer
 
 When every channel is valid and none matches, the expected tag was lost, because each channel delivers in tag order, and
-*E* skips to the oldest head at once. A lost tag then costs the three tree cycles and one more for the match.
+*E* skips to the oldest head as soon as the tree result is current (rule 2). A lost tag then costs six cycles: the first
+beats of the packets on either side of it leave seven cycles apart, against one for consecutive tags of one beat.
 
 Mixed frame lengths
 -------------------
 
-While the merge waits for the tag of a long frame, its descriptor appears only after the frame's last line is written.
-Every other channel can hold ``DESC_DEPTH`` + 4 descriptors in that time, and one more frame in progress. A frame of *F*
-bytes takes (ceil(*F*/8) + 1) x 1.28 ns to arrive, and a 160-byte frame arrives every 29.44 ns.
+While the merge waits for the tag of a long frame, every other channel keeps receiving. A channel holds ``DESC_DEPTH`` + 4
+frames: ``DESC_DEPTH`` in its descriptor FIFO, among them the frame in progress, whose entry is reserved at its first
+word, and four in its head queue. The next frame is dropped at its first word unless a pop from that channel's head
+queue has returned a credit by then, which is (``DESC_DEPTH`` + 4) x 29.44 ns after the first of the held frames
+started, since a 160-byte frame arrives every 29.44 ns. A frame of *F* = *L* + 12 bytes takes (ceil(*F*/8) + 1) x 1.28
+ns to arrive. The pop waits for, in turn:
+
+* the long frame's arrival, from its first word at the pins to the end of its last;
+* its descriptor's path to its head and the match, 19.2 ns from a frame's end at the pins to its first beat (the
+  latency of one packet into an idle design in the bench's ``backpressure`` run, sign-off's bench at commit ca912c9);
+* its ceil(*L*/64) reads, at one a cycle with at most one cycle in eight ceded;
+* the reads of the short packets popped ahead of that channel's, up to six of three reads each, with their cedes
+  (21 cycles, 19.8 ns), when the channels' frames start together.
 
 .. list-table::
    :header-rows: 1
 
    * - ``DESC_DEPTH``
      - 160-byte frames held per channel
-     - longest frame without a drop
+     - longest payload *L* without a drop
+     - skew for 160-byte frames without a drop
      - 160-byte frames arriving during a 9,612-byte frame
    * - 8
-     - 13
-     - 2,380 bytes
+     - 12
+     - 1,750 bytes
+     - 282 ns
      - 52
    * - 16
-     - 21
-     - 3,850 bytes
+     - 20
+     - 3,080 bytes
+     - 517 ns
      - 52
    * - 32
-     - 37
-     - 6,800 bytes
+     - 36
+     - 5,750 bytes
+     - 988 ns
      - 52
 
-This is the specification's limit for mixed frames. With ``DESC_DEPTH`` = 32 each channel holds 37 frames while the merge
-waits for another channel's long frame, so 160-byte frames at full rate are never dropped next to frames of up to 6,800
-bytes. Beyond that, each further frame is dropped whole at its first word and counted in ``DROPS``, and its tag is skipped
-without any reordering. The same
-figure bounds the skew that the channels may have for short frames: 37 frames of 29.44 ns is 1,089 ns. Lines do not limit
-it, since 37 frames of 160 bytes take 111 of the 255 lines.
+This is the specification's limit for mixed frames. With ``DESC_DEPTH`` = 32 each channel holds 36 frames (1,059.8 ns)
+while the merge waits for another channel's long frame, so 160-byte frames at full rate are never dropped next to
+payloads of up to 5,750 bytes. Beyond that, each further frame is dropped whole at its first word and counted in
+``DROPS``, and its tag is skipped without any reordering. The same budget bounds the skew that the channels may have
+for short frames: a channel that lags the others by *S* holds back each of its packets by *S*, and the others then hold
+frames for *S* plus the late packet's own 29.44 ns of arrival, the 19.2 ns to its first beat and up to seven short
+packets of three reads with their cedes (24 cycles, 22.6 ns) ahead of the last channel's pop, which gives 988 ns at
+``DESC_DEPTH`` = 32. Lines do not limit it, since 36 frames of 160 bytes take 108 of the 255 lines.
 
 Line release
 ------------
 
-``free_ptr`` of each channel is the first line still held. A packet's lines are held from the cycle in which the writer
-takes them until ``free_ptr`` moves past them. The top keeps, for each channel, the popped packets whose lines are not
-released, in pop order. A sent packet is marked done in the cycle of its last SRAM read, and a discarded one (error or
-late) is done at once. ``free_ptr`` moves past every leading packet that is done, in the next cycle. A discarded packet's
-lines are therefore released only after the last read of every packet popped before it. The partition samples
-``free_ptr`` through one register, so a released line is reused three cycles after its last read at the earliest, when
-the read has long left the SRAM.
+``free_ptr`` of each channel is the first line that the top has not released. A packet's lines are held from the cycle
+in which the packer gives them their addresses until ``free_ptr`` moves past them. While a packet of the channel is
+being read, ``free_ptr`` is the line whose read was issued last, so every line before it is released. Once the
+channel has no packet being read, ``free_ptr`` moves past every packet popped from it, sent or discarded (error or
+late), in the next cycle. A discarded packet's lines are therefore released only after the last read of every packet
+popped before it. The partition samples ``free_ptr`` through one register and its writer decides its offer from that
+register, so a released line is written three cycles after the read of the line after it was issued at the earliest,
+when the read has left the SRAM.
+
+Frames of 9,600 bytes on eight full channels, ending together, are the case that the buffer is sized against. A channel
+fills a line every 10.24 ns (10.9 cycles). Each packet takes 150 reads, and its channel's writer, which cannot write
+while the packet is read, takes about 14 ceded cycles, so the eighth packet's first read is issued about 7 x 164 =
+1,148 cycles (1,080 ns) after its frame ended. By then the next frame on its channel has filled about 105 lines, and
+with the packet's 150 that is the whole buffer of 255. From that read on, the buffer frees one line a cycle, ten times
+as fast as the channel fills it, and until then the frame's lines wait in the writer's two entries and the staging
+register for up to three lines (30.7 ns) before the frame is dropped.
 
 Resets
 ------
