@@ -131,3 +131,27 @@ named by their plusargs.
      - a one-line staging register between the packer and the writer, 512 flops and one cycle of latency; a frame is
        dropped only when a line finds both the writer and the staging register full
      - ``backpressure``, ``workload``, ``pace193``
+   * - reset against ``desc_down``
+     - Found in simulation after the RTL was frozen. A receive reset that begins about 5 ns after a frame's terminate
+       word clears the reset-done flag, from which ``desc_down`` was taken, two cycles before the writer enters reset, so
+       the writer still writes the frame's last line and pushes its descriptor after ``desc_down`` has risen. The merge
+       sees the channel down with every other head valid, skips the tag, and discards the frame as late when it comes.
+     - serious
+     - ``desc_down`` rises only from the channel's ``rst`` with an empty FIFO and no push, and falls from the first plain
+       stage of the same synchronizer
+     - ``reset_each`` (the sweep over the frame's end), the bench partition's check in every run
+   * - jumbo frames at full rate
+     - Found in simulation after the RTL was frozen. Eight channels of 9,600-byte frames at full rate, starting
+       together: the eighth packet's lines stay held until its last read, which begins after the seven packets ahead,
+       when the next frame on its channel needs its 106th line, so the frame is dropped, and so on; most frames were
+       dropped.
+     - serious
+     - ``free_ptr`` follows the line whose read was issued last, and a line waits in the writer until its address is
+       released, so a frame is dropped only when the writer and the staging register are all taken
+     - ``mixed`` (the 9,600-byte step), ``overflow``
+   * - ingress budget of the partition
+     - The partition's constraints and sign-off configuration gave ``rx_data`` and ``rx_ctrl`` an input delay of at most
+       340 ps, 10 ps looser than the specification's Port budgets, which add the top's route.
+     - eased
+     - max 350 ps in the partition's constraints and sign-off configuration
+     - sign-off of the partition, own ingress check

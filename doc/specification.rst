@@ -670,7 +670,9 @@ by plusargs.
    * - ``pace193``
      - the same at 193 bytes
    * - ``mixed``
-     - jumbo and short frames; drops beyond the limit of `Mixed frame lengths`_ are counted and the rest leave in order
+     - jumbo and short frames; drops beyond the limit of `Mixed frame lengths`_ are counted and the rest leave in order;
+       then eight channels at full rate with 9,600-byte frames starting together, no drop and at least 99% of the
+       payload out (``FIGURE jumbo_pace_pct``)
    * - ``lost_late``
      - lost tags under load (all-heads skip, no drop), a channel idle (timeout skip), stale heads after a timeout skip,
        late drops during an idle port
@@ -683,13 +685,18 @@ by plusargs.
    * - ``rx_stop``
      - ``rx_fclk`` stopped in mid-traffic, each reset pulsed, clock restarted
    * - ``reset_each``
-     - each reset alone in mid-traffic at its minimum length, with an access in the first cycle after it
+     - each reset alone in mid-traffic at its minimum length, with an access in the first cycle after it; then
+       ``rx_rst_n3`` for 10 cycles from 10 ns before to 10 ns after a frame's terminate word in 2 ns steps, with the
+       expected tag on its way in channel 3 and a later head on every other channel: ``LATE`` must not move
    * - ``reset_all``
      - all resets together at their minimum lengths, from a random state
    * - ``ring``
      - every register, and accesses that meet a reset
    * - ``wrap``
      - tags across 65,535 to 0, and the first skip after a core reset with heads on both sides of the wrap
+   * - every run
+     - the bench's own ``bnd_channel`` on channel 3's bus never delivers a descriptor in the cycle after its
+       ``desc_down`` was high
 
 The counterexamples above add these scenarios:
 

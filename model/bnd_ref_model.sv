@@ -443,6 +443,7 @@ package bnd_ref_model;
     logic [15:0] expected;
     longint      last_send_cycle;
     int          timeout_cycles;
+    bit          reset_may_late;
     string       message [$];
 
     // since the last core reset
@@ -471,6 +472,7 @@ package bnd_ref_model;
       expected = 0;
       last_send_cycle = 0;
       timeout_cycles = 4096;
+      reset_may_late = 1;
       sent_all = 0;
       resets_seen = 0;
       for (int c = 0; c < 8; c++) begin
@@ -603,7 +605,8 @@ package bnd_ref_model;
         late_high++;
         return;
       end
-      if (record.uncertain || record.allow_late) begin
+      // with reset_may_late clear, a frame that a receive reset may have taken is lost or sent in order, never late
+      if ((record.uncertain && reset_may_late) || record.allow_late) begin
         late_high++;
       end
       if (record.fate == FATE_MUST && !record.uncertain && !record.allow_drop && !record.allow_late) begin

@@ -667,6 +667,76 @@ module erdenet_bnd_tb;
     last_beat_cycle = cycle;
   endfunction
 
+  // A partition of the bench's own on channel 3's bus and resets, so that its descriptor ports can be watched
+  // from outside the design. Its lines are written at once, and released and its credits returned as its
+  // descriptors come out.
+  logic         bench_desc_valid;
+  logic         bench_desc_credit = 0;
+  logic [15:0]  bench_desc_tag;
+  logic [7:0]   bench_desc_line;
+  logic [13:0]  bench_desc_len;
+  logic         bench_desc_down;
+  logic [7:0]   bench_free_ptr = 0;
+  bit           bench_down_before = 0;
+
+  bnd_channel u_bench_channel (
+    .rx_fclk        (rx_fclk[3]),
+    .rx_rst_n       (rx_rst_n[3]),
+    .rx_data        (rx_data[3]),
+    .rx_ctrl        (rx_ctrl[3]),
+    .core_clk       (core_root),
+    .core_rst_n     (core_rst_n),
+    .chan_id        (3'd3),
+    .wr_valid       (),
+    .wr_ready       (1'b1),
+    .wr_addr        (),
+    .wr_data        (),
+    .wr_full        (),
+    .desc_valid     (bench_desc_valid),
+    .desc_credit    (bench_desc_credit),
+    .desc_tag       (bench_desc_tag),
+    .desc_line      (bench_desc_line),
+    .desc_len       (bench_desc_len),
+    .desc_err       (),
+    .desc_down      (bench_desc_down),
+    .free_ptr       (bench_free_ptr),
+    .ring_clk       (ring_root),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (1'b0),
+    .ring_in_write  (1'b0),
+    .ring_in_done   (1'b0),
+    .ring_in_node   (4'd0),
+    .ring_in_addr   (4'd0),
+    .ring_in_data   (32'd0),
+    .ring_out_valid (),
+    .ring_out_write (),
+    .ring_out_done  (),
+    .ring_out_node  (),
+    .ring_out_addr  (),
+    .ring_out_data  (),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (4'd0),
+    .scan_out       ()
+  );
+
+  // sampled between rising edges, so that each sample is what the next edge takes
+  always @(negedge core_root) begin
+    bench_desc_credit <= 0;
+    if (monitor_on && bench_down_before && bench_desc_valid === 1'b1) begin
+      fail($sformatf("the bench's partition on channel 3 delivered tag %0d in the cycle after desc_down was high",
+                     bench_desc_tag));
+    end
+    bench_down_before = bench_desc_down === 1'b1;
+    if (!core_rst_n) begin
+      bench_free_ptr <= 0;
+    end else if (bench_desc_valid === 1'b1) begin
+      bench_free_ptr <= bench_desc_line + 8'(lines_of(int'(bench_desc_len)));
+      bench_desc_credit <= 1;
+    end
+  end
+
   // ring host
   always @(negedge ring_root) begin
     ring_msg_t message;
@@ -1382,6 +1452,8 @@ module erdenet_bnd_tb;
     wait_ns(1500.0);
     quiesce();
     end_checks();
+    jumbo_pace(MAX_LEN);
+    end_checks();
   endtask
 
   // lost and late tags
@@ -2024,6 +2096,9 @@ module erdenet_bnd_tb;
     wait_ns(2000.0);
     quiesce();
     end_checks();
+
+    reset_end_sweep();
+    end_checks();
   endtask
 
   // every reset together from random states, and swept across crossings
@@ -2356,11 +2431,162 @@ module erdenet_bnd_tb;
     end_checks();
   endtask
 
+  // A receive reset just after a frame's terminate word, while every other channel holds a later head, so that the
+  // expected tag can be on its way in the channel being reset. Its start is swept over the frame's end.
+  function automatic bit expected_in_flight(int victim, logic [15:0] tag, real now);
+    bit found;
+    if (!model.expected_set || model.expected != tag) begin
+      return 0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      found = 0;
+      foreach (model.pending[c][i]) begin
+        if (c == victim && model.pending[c][i].tag == tag) begin
+          found = 1;
+        end
+        if (c != victim && !model.pending[c][i].err && model.pending[c][i].end_ns < now - 10.0
+            && distance(model.pending[c][i].tag, tag) > 0 && distance(model.pending[c][i].tag, tag) < HALF) begin
+          found = 1;
+        end
+      end
+      if (!found) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic reset_end_sweep();
+    int          victim;
+    int          cases;
+    int          mark;
+    real         offset;
+    real         terminate_ns;
+    frame_spec   spec;
+    logic [31:0] late;
+    logic [31:0] late_before;
+
+    // from here to the end of the run, a frame that a reset may take is lost or sent in order, never late
+    victim = 3;
+    model.reset_may_late = 0;
+
+    // the victim's frames are longer than every other channel's, so the next tag is the victim's at its end
+    step("frames back to back, longer on one channel");
+    for (int c = 0; c < 8; c++) begin
+      auto_on[c] = 1;
+      auto_min[c] = c == victim ? 300 : 56;
+      auto_max[c] = c == victim ? 300 : 64;
+      auto_gap_max[c] = 1;
+    end
+    wait_ns(1000.0);
+    reg_read(8, 2, late_before);
+    cases = 0;
+
+    for (int k = 0; k < 11; k++) begin
+      offset = -10.0 + 2.0 * real'(k);
+      step($sformatf("receive reset %0.0f ns from a terminate word", offset));
+      wait_ns(400.0);
+
+      // a frame's terminate word is twelve words ahead, well beyond the earliest start
+      do begin
+        @(negedge rx_fclk[victim]);
+        #0.05;
+      end while (!(on_wire[victim] != null && on_wire[victim].wire_length / 8 - word_index[victim] == 11));
+      spec = on_wire[victim];
+      mark = sent_log.size();
+      terminate_ns = $realtime - 0.05 + 12.0 * rx_period[victim];
+      wait_ns(terminate_ns + offset - $realtime);
+      if (expected_in_flight(victim, spec.tag, $realtime)) begin
+        cases++;
+      end
+      rx_rst_n[victim] = 0;
+      note_reset(victim, $realtime);
+      model.rx_reset(victim);
+      wait_ns(10.0 * rx_period[victim]);
+      rx_rst_n[victim] = 1;
+      note_release(victim, $realtime);
+
+      wait_ns(200.0);
+      if (find_sent(spec.tag, mark) < 0) begin
+        $display("tag %0d did not leave", spec.tag);
+      end else begin
+        $display("tag %0d left in order", spec.tag);
+      end
+      reg_read(8, 2, late);
+      if (late != late_before) begin
+        fail($sformatf("LATE moved from %0d to %0d after a receive reset of channel %0d %0.1f ns from the terminate word of tag %0d",
+                       late_before, late, victim, offset, spec.tag));
+      end
+      late_before = late;
+    end
+    $display("FIGURE reset_end_cases %0d", cases);
+    if (cases == 0) begin
+      fail("no receive reset found the expected tag on its way in its channel with every other channel holding a later head");
+    end
+    quiesce();
+  endtask
+
+  task automatic run_rx_reset_end();
+    reset_end_sweep();
+    end_checks();
+  endtask
+
+  // Eight channels of equal frames at full rate, started together, so that their packets end together. The window
+  // opens and closes with nothing waiting, so that it holds whole packets.
+  task automatic wait_nothing_waiting(real limit_ns);
+    real until_ns;
+    until_ns = $realtime + limit_ns;
+    while ((model.waiting() != 0 || in_packet) && $realtime < until_ns) begin
+      @(posedge core_root);
+    end
+  endtask
+
+  task automatic jumbo_pace(int length);
+    int  drops [8];
+    int  total;
+    int  drops_before;
+    real pace;
+    real frame_ns;
+
+    frame_ns = real'((length + 12 + 7) / 8 + 1) * RX_PERIOD;
+    step($sformatf("eight channels of %0d-byte frames at full rate", length));
+    read_drops(drops, drops_before);
+    auto_allow_drop = 1;
+    traffic(8'hFF, length, length, 1);
+    wait_ns(2.0 * frame_ns);
+    wait_nothing_waiting(frame_ns);
+    window_in_bytes = 0;
+    window_out_bytes = 0;
+    window_open = 1;
+    wait_ns(8.0 * frame_ns);
+    wait_nothing_waiting(2.0 * frame_ns);
+    window_open = 0;
+    pace = window_in_bytes == 0 ? 0.0 : 100.0 * real'(window_out_bytes) / real'(window_in_bytes);
+    $display("window: %0d payload bytes in, %0d out", window_in_bytes, window_out_bytes);
+    $display("FIGURE jumbo_pace_pct %0.2f", pace);
+    if (pace < 99.0) begin
+      fail($sformatf("egress kept %0.2f%% of the ingress payload of %0d-byte frames, below 99%%", pace, length));
+    end
+    stop_traffic();
+    read_drops(drops, total);
+    $display("FIGURE jumbo_drops %0d", total - drops_before);
+    if (total != drops_before) begin
+      fail($sformatf("%0d frames of %0d bytes were dropped at full rate, DROPS %p", total - drops_before, length, drops));
+    end
+    auto_allow_drop = 0;
+    quiesce();
+  endtask
+
+  task automatic run_jumbo(int length);
+    jumbo_pace(length);
+    end_checks();
+  endtask
+
   // each test in a process of its own, which keeps every process small enough to compile quickly
   initial begin
     wait (configured);
     $display("test %s length %0d core period %0.6f ns", test_name, test_length, core_period);
-    if (!(test_name inside {"workload", "pace193", "mixed", "lost_late", "crc_tag", "overflow", "backpressure", "rx_stop", "reset_each", "reset_all", "ring", "wrap"})) begin
+    if (!(test_name inside {"workload", "pace193", "mixed", "lost_late", "crc_tag", "overflow", "backpressure", "rx_stop", "reset_each", "reset_all", "ring", "wrap", "rx_reset_end", "jumbo"})) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
@@ -2476,6 +2702,24 @@ module erdenet_bnd_tb;
       full_checks = 0;
       startup(0);
       run_wrap();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "rx_reset_end") begin
+      startup(0);
+      run_rx_reset_end();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "jumbo") begin
+      startup(0);
+      run_jumbo(test_length);
       conclude();
     end
   end
