@@ -2482,8 +2482,10 @@ module erdenet_bnd_tb;
     reg_read(8, 2, late_before);
     cases = 0;
 
-    for (int k = 0; k < 11; k++) begin
-      offset = -10.0 + 2.0 * real'(k);
+    // 2 ns steps up to the terminate word, then 0.5 ns steps over the cycles in which the frame's last line is written
+    // and its descriptor pushed, so that one reset reaches the core side in the very cycle of the push
+    for (int k = 0; k < 27; k++) begin
+      offset = k < 6 ? -10.0 + 2.0 * real'(k) : 2.0 + 0.5 * real'(k - 6);
       step($sformatf("receive reset %0.0f ns from a terminate word", offset));
       wait_ns(400.0);
 
