@@ -687,8 +687,8 @@ by plusargs.
    * - ``reset_each``
      - each reset alone in mid-traffic at its minimum length, with an access in the first cycle after it; then
        ``rx_rst_n3`` for 10 cycles from 10 ns before a frame's terminate word in 2 ns steps, and from 2 to 12 ns after it
-       in 0.5 ns steps, with the
-       expected tag on its way in channel 3 and a later head on every other channel: ``LATE`` must not move
+       in 0.5 ns steps, with the expected tag on its way in channel 3 and a later head on every other channel:
+       ``LATE`` must not move
    * - ``reset_all``
      - all resets together at their minimum lengths, from a random state
    * - ``ring``
