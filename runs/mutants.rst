@@ -37,3 +37,13 @@ The remaining survivors change nothing that the interface defines at the ports, 
 * Partition 11: the rx clock multiplexer stuck in scan mode. No run drives ``scan_mode``, since the bench covers mode
   ``func`` only. This is a gap of the bench: the scan shift simulation of the flow is the place that exercises it, and it
   is not written yet.
+
+Mutants after the seventh pass's mends
+--------------------------------------
+
+``signoff run ... --only lock,design,bench,mutants,coverage`` on commit 02636a9 passed at the top (494 s) and at the
+partition (296 s). The top's survivors are 6, 96 and 102 as above. The partition's were 11, 21 and 96: 21 is the
+``out_data`` case above and 96 is the held address written in idle cycles (94 above). Survivor 11 was new: the
+no-push term of ``desc_down`` stuck at 1, which the receive-reset sweep of ``reset_each`` did not reach with its 2 ns
+steps. The sweep now steps 0.5 ns over the cycles of the push, the mutant by hand fails ``reset_each``, and the same
+run on commit 519d1b0 passed at the partition (296 s) with survivors 21 and 96 only.
