@@ -104,6 +104,11 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 5 -verbos
 export ECO_HOLD_FLOOR = 0
 # the ports that the func SDC holds at 0, freed while the ECO repairs slew and capacitance
 export ECO_FUNC_ZERO_PORTS = scan_mode scan_en
+# Once a round has changed a cell, every signal wire is routed again on the kept global routes. Routing the touched
+# nets and their neighbours alone took as long as the first route (42 min for 1,198 nets against 41 min), and on the
+# seventh pass's database it stopped after 13 min with a scan flop's SE pin left without an access point (DRT-1231),
+# beside wires that it kept.
+export ECO_ROUTE_EVERY_NET = 1
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires, and a DECAPx10 beside some

@@ -148,5 +148,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco $mode: $touched nets to route again, $neighbours of them beside the changed cells"
 global_route -end_incremental
+# every other signal wire too, on its kept global route (ECO_ROUTE_EVERY_NET in the configuration gives the reason)
+if {$touched > 0 && $::env(ECO_ROUTE_EVERY_NET)} {
+  set every 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr every
+  }
+  puts "eco $mode: $every more nets to route again, every signal wire being routed anew"
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_${mode}_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
