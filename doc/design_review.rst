@@ -155,3 +155,12 @@ named by their plusargs.
      - eased
      - max 350 ps in the partition's constraints and sign-off configuration
      - sign-off of the partition, own ingress check
+   * - dropped frame in the writer
+     - Found in simulation after the RTL was frozen. A frame dropped at a full line buffer rewound the packer's next
+       line, but its lines already in the staging register and in the writer's two entries stayed there, waiting for
+       the top to release their addresses. Until it did, every later line found no room, so a later frame that fitted
+       the returned lines was dropped too.
+     - serious
+     - at a drop, the staging register and the writer discard their entries after the last one that pushes a
+       descriptor, which are the dropped frame's, and keep those of earlier frames
+     - ``overflow`` (the bench partition's step with no line released)

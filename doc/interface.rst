@@ -247,7 +247,8 @@ any other.
 A frame is dropped, with no descriptor and with its drop counted, when at its first word the descriptor FIFO has no entry
 that is not already reserved by an earlier frame, or when one of its lines finds the writer's two entries and the line
 staging register all occupied, which happens while the line buffer stays full. Its tag is then left for the skip. A
-dropped frame's lines are returned at once.
+dropped frame's lines are returned at once, and those of its lines that wait in the writer or the staging register are
+discarded, so that only lines of earlier frames wait there.
 
 Line write and release
 ----------------------

@@ -82,7 +82,8 @@ A frame's descriptor entry is reserved at its first word, and its lines take the
 fills them. A line waits in the writer until the top has released its address, and the line buffer holds at most 255
 lines, because a line at address *a* is offered only when *a* + 1 differs from ``free_ptr``. A frame that finds no free
 entry, or one of whose lines finds the writer's two entries and the staging register occupied, is dropped whole, its
-lines are returned at once and ``DROPS`` counts it.
+lines are returned at once, those of its lines that wait in the writer or the staging register are discarded, and
+``DROPS`` counts it.
 
 Top pipeline
 ------------
@@ -679,7 +680,9 @@ by plusargs.
    * - ``crc_tag``
      - CRC errors in the tag field, including one that reads as *E*
    * - ``overflow``
-     - descriptor FIFO and line buffer full, drops counted
+     - descriptor FIFO and line buffer full, drops counted; on the bench's partition with no line released, a frame
+       dropped at the full line buffer, a later frame that fits the lines it returned, which must be stored, and a
+       one-line frame that must wait in the writer for its line and be delivered once the line is released
    * - ``backpressure``
      - ``m_axis_tready`` low and released in mid-packet, with a channel read back-to-back while it ends short packets
    * - ``rx_stop``

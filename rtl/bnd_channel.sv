@@ -223,6 +223,7 @@ module bnd_channel #(
     .place_data  (place_data),
     .place_desc  ({place_tag, place_first, place_len, place_err}),
     .free_line   (free_line),
+    .drop        (drop_line),
     .room        (writer_room),
     .wr_valid    (wr_valid),
     .wr_ready    (wr_ready),

@@ -9,6 +9,7 @@ module bnd_line_writer (
   input  logic [511:0] place_data,
   input  logic [38:0]  place_desc,
   input  logic [7:0]   free_line,
+  input  logic         drop,
   output logic         room,
   output logic         wr_valid,
   input  logic         wr_ready,
@@ -37,6 +38,10 @@ module bnd_line_writer (
   logic [7:0]   spare_addr;
   logic [38:0]  spare_desc;
 
+  logic         discard_spare;
+  logic         discard_head;
+  logic         spare_kept;
+  logic         head_kept;
   logic         retire;
   logic         load_head;
   logic         load_spare;
@@ -45,13 +50,22 @@ module bnd_line_writer (
 
   assign retire = (wr_valid & wr_ready) | (head_full & ~head_line);
   assign room = ~spare_full;
-  assign load_head = (retire | ~head_full) & (spare_full | place_valid);
-  assign load_spare = place_valid & head_full & ~retire;
 
-  assign head_full_next = (retire | ~head_full) ? (spare_full | place_valid) : 1'b1;
-  assign spare_full_next = spare_full ? ~retire : load_spare;
-  assign head_line_next = load_head ? (spare_full ? spare_line : place_line) : head_line & ~retire;
-  assign head_addr_next = load_head ? (spare_full ? spare_addr : place_addr) : wr_addr;
+  // A frame dropped by the packer (drop, which comes only with both entries full and place_valid low)
+  // leaves its entries after the last one that pushes a descriptor, the packer's staged entry
+  // (place_push) included. They are discarded, and a head written in this cycle leaves as written.
+  assign discard_spare = drop & ~place_push & ~spare_push;
+  assign discard_head = discard_spare & ~head_push & ~retire;
+  assign spare_kept = spare_full & ~discard_spare;
+  assign head_kept = head_full & ~retire & ~discard_head;
+
+  assign load_head = ~head_kept & (spare_kept | place_valid);
+  assign load_spare = place_valid & head_kept;
+
+  assign head_full_next = head_kept | load_head;
+  assign spare_full_next = spare_kept ? ~retire : load_spare;
+  assign head_line_next = load_head ? (spare_kept ? spare_line : place_line) : head_line & head_kept;
+  assign head_addr_next = load_head ? (spare_kept ? spare_addr : place_addr) : wr_addr;
 
   // entry state
   always_ff @(posedge clk) begin
@@ -71,8 +85,8 @@ module bnd_line_writer (
       head_line  <= head_line_next;
       wr_valid   <= head_line_next & (head_addr_next + 8'd1 != free_line);
       if (load_head) begin
-        head_push <= spare_full ? spare_push : place_push;
-      end else if (retire) begin
+        head_push <= spare_kept ? spare_push : place_push;
+      end else if (!head_kept) begin
         head_push <= 1'b0;
       end
       if (load_spare) begin
@@ -92,7 +106,7 @@ module bnd_line_writer (
 
   always_ff @(posedge clk) begin
     if (load_head) begin
-      stage_desc <= spare_full ? spare_desc : place_desc;
+      stage_desc <= spare_kept ? spare_desc : place_desc;
     end
     if (load_spare) begin
       spare_addr <= place_addr;
@@ -122,7 +136,7 @@ module bnd_line_writer (
     );
 
     always_ff @(posedge head_clk) begin
-      head_word <= spare_full ? spare_word : place_data[64*i +: 64];
+      head_word <= spare_kept ? spare_word : place_data[64*i +: 64];
     end
 
     always_ff @(posedge spare_clk) begin

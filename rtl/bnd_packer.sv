@@ -55,6 +55,7 @@ module bnd_packer #(
   logic          stage_line;
   logic          stage_token;
   logic          stage;
+  logic          drop_staged;
   logic          take_word;
 
   logic          staged;
@@ -86,6 +87,12 @@ module bnd_packer #(
   assign stage_token = want_token & staged_free;
   assign stage = stage_line | stage_token;
   assign drop_line = (want_line | want_token) & ~staged_free;
+
+  // A drop finds the writer and the staging register all taken. The entries of the dropped frame are
+  // those after the last entry that pushes a descriptor: the staging register's unless it pushes, and
+  // the writer discards its own the same way, so that they do not wait for lines that the top has not
+  // released while later frames find no room.
+  assign drop_staged = drop_line & ~staged_push;
 
   // line assembly and staging, one clock gate for each word of a line
   assign take_word = pay_valid & active;
@@ -130,7 +137,7 @@ module bnd_packer #(
       staged_line <= 1'b0;
       staged_push <= 1'b0;
     end else begin
-      staged <= stage | (staged & ~writer_room);
+      staged <= stage | (staged & ~writer_room & ~drop_staged);
       if (stage) begin
         staged_line <= stage_line;
         staged_push <= finishing;

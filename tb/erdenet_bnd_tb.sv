@@ -678,6 +678,10 @@ module erdenet_bnd_tb;
   logic         bench_desc_down;
   logic [7:0]   bench_free_ptr = 0;
   bit           bench_down_before = 0;
+  // with bench_hold_lines set, descriptors are taken but no line is released; bench_seen_* record what comes out
+  bit           bench_hold_lines = 0;
+  logic [15:0]  bench_seen_tags [$];
+  logic [7:0]   bench_seen_lines [$];
 
   bnd_channel u_bench_channel (
     .rx_fclk        (rx_fclk[3]),
@@ -732,8 +736,12 @@ module erdenet_bnd_tb;
     if (!core_rst_n) begin
       bench_free_ptr <= 0;
     end else if (bench_desc_valid === 1'b1) begin
-      bench_free_ptr <= bench_desc_line + 8'(lines_of(int'(bench_desc_len)));
+      if (!bench_hold_lines) begin
+        bench_free_ptr <= bench_desc_line + 8'(lines_of(int'(bench_desc_len)));
+      end
       bench_desc_credit <= 1;
+      bench_seen_tags.push_back(bench_desc_tag);
+      bench_seen_lines.push_back(bench_desc_line);
     end
   end
 
@@ -1687,11 +1695,67 @@ module erdenet_bnd_tb;
     auto_allow_drop = 0;
     quiesce();
 
+    drop_leaves_writer();
+
     step("and on as before");
     traffic(8'hFF, 64, 400, 1);
     wait_ns(600.0);
     quiesce();
     end_checks();
+  endtask
+
+  // The interface's drop rule at the partition's ports, on the bench's partition, which here takes descriptors but
+  // releases no line, as when the top's merge waits for another channel. Frames of 2,560 bytes (40 lines) with 30 idle
+  // words between them fill the line buffer: the seventh finds no room at its sixteenth line and is dropped whole. The
+  // eighth, of 932 bytes (15 lines), fits the lines that the seventh returned and is stored. The ninth, of 44 bytes,
+  // waits in the writer for its line and is delivered once the top releases it.
+  task automatic drop_leaves_writer();
+    int          lengths [9] = '{2560, 2560, 2560, 2560, 2560, 2560, 2560, 932, 44};
+    frame_spec   specs [9];
+    logic [7:0]  base;
+    logic [15:0] expected_tags [$];
+    logic [7:0]  expected_lines [$];
+
+    step("a frame dropped at a full line buffer leaves the writer");
+    base = bench_free_ptr;
+    bench_hold_lines = 1;
+    bench_seen_tags.delete();
+    bench_seen_lines.delete();
+    for (int k = 0; k < 9; k++) begin
+      specs[k] = make_frame(lengths[k], FATE_MUST);
+      specs[k].gap = 30;
+      items[3].push_back(specs[k]);
+    end
+    while (channel_busy(3)) begin
+      @(posedge core_root);
+    end
+    wait_ns(500.0);
+    for (int k = 0; k < 8; k++) begin
+      if (k != 6) begin
+        expected_tags.push_back(specs[k].tag);
+        expected_lines.push_back(base + 8'(k == 7 ? 240 : 40 * k));
+      end
+    end
+    if (bench_seen_tags != expected_tags || bench_seen_lines != expected_lines) begin
+      fail($sformatf("with no line released, the bench's partition delivered tags %p at lines %p, expected %p at %p",
+                     bench_seen_tags, bench_seen_lines, expected_tags, expected_lines));
+    end
+
+    // the first line of the buffer is released, and the ninth frame's line is written and its descriptor delivered
+    @(posedge core_root);
+    bench_free_ptr = base + 8'd1;
+    wait_ns(200.0);
+    expected_tags.push_back(specs[8].tag);
+    expected_lines.push_back(base + 8'd255);
+    if (bench_seen_tags != expected_tags || bench_seen_lines != expected_lines) begin
+      fail($sformatf("after a line's release, the bench's partition delivered tags %p at lines %p, expected %p at %p",
+                     bench_seen_tags, bench_seen_lines, expected_tags, expected_lines));
+    end
+    @(posedge core_root);
+    bench_free_ptr = base;
+    bench_hold_lines = 0;
+    bench_seen_tags.delete();
+    bench_seen_lines.delete();
   endtask
 
   // A long packet is read while the same channel ends one-line packets, so that its writer is full
