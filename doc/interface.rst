@@ -435,7 +435,8 @@ Partition registers (node ``chan_id``, partition ``core_clk`` domain, cleared by
      - ``STATUS``
      - ro
      - 0
-     - bits 7 to 0 the line after the last line written, bits 15 to 8 ``free_ptr``, bits 21 to 16 descriptors held
+     - bits 7 to 0 the line after the last line written; a receive reset returns it to the end of the last packet whose
+       descriptor was pushed; bits 15 to 8 ``free_ptr``, bits 21 to 16 descriptors held
 
 Resets
 ------

@@ -49,7 +49,7 @@ Partition pipeline
      - 72 flops sample ``rx_data`` and ``rx_ctrl`` on the rising edge, next to the pins
    * - clock crossing
      - ``rx_fclk`` to ``core_clk``
-     - Gray-pointer FIFO of 16 words of 72 bits, written every ``rx_fclk`` cycle, read at up to one word per ``core_clk``
+     - Gray-pointer FIFO of 8 words of 72 bits, written every ``rx_fclk`` cycle, read at up to one word per ``core_clk``
        cycle (1.36 times the write rate)
    * - parser
      - ``core_clk``
@@ -74,9 +74,13 @@ Partition pipeline
      - ``ring_clk`` and ``core_clk``
      - node ``chan_id``, registers ``FRAMES``, ``BAD``, ``DROPS`` and ``STATUS``
 
-The rx FIFO depth covers the core side's longest stall. The packer stalls only while the writer holds two lines and the
-channel is being read, which lasts at most eight cycles until the next ceded cycle. In that time 5.9 words arrive, and
-the two pointer synchronizers add four ``rx_fclk`` cycles of lag, so 16 entries leave a margin of six words.
+The rx FIFO's read side never stalls: it takes a word in every ``core_clk`` cycle in which one has crossed, because the
+parser, strip and packer take a word in every cycle and a line that finds no room drops its frame instead of waiting.
+A word is therefore read at most four ``core_clk`` cycles (3.8 ns) after it is written: up to one cycle to the
+synchronizer's first sampling edge, one more if that edge misses the change, its second stage, and the read. No backlog
+builds, since the read side is 1.36 times as fast as the write side, so at most four words are held at a time, and 8
+words are enough: the write pointer never comes round to a word not yet read. The FIFO has no full flag, and its
+pointers need no wrap bit.
 
 A frame's descriptor entry is reserved at its first word, and its lines take their addresses in order as the packer
 fills them. A line waits in the writer until the top has released its address, and the line buffer holds at most 255

@@ -35,8 +35,9 @@ module bnd_rx_fifo #(
     end
   end
 
-  // There is no full flag. The read side takes a word every core cycle, 1.36 times the write
-  // rate, so at most about five words are ever held and the pointers need no wrap bit.
+  // There is no full flag. The read side takes a word in every core cycle in which one has crossed,
+  // 1.36 times the write rate, and reads it at most four core cycles after its write, so at most
+  // four words are ever held and the pointers need no wrap bit.
   always_ff @(posedge wr_clk) begin
     store[wr_ptr] <= wr_word;
   end

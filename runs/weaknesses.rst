@@ -16,10 +16,6 @@ Design and test
   test, so that part of the bench rests on its printed results.
 - The top instantiates its eight partitions and SRAM pairs written out by name, which the duplicates report shows as
   repetition.
-- The specification's Partition pipeline gives the clock-crossing FIFO 16 words and derives a margin of six words from a
-  packer stall, while ``bnd_rx_fifo`` is built with 8 words (576 storage flops, as the plan as built gives) and its
-  read side takes a word in every cycle, the packer never stalling it; read while mending the line release, not
-  changed, since the change was to the RTL's faults alone.
 - At 9,600 bytes on eight full channels a writer's line waited at most 7 cycles for its address, against about 32
   before a drop (seventh pass, probe build of the bench); slower egress, such as ``m_axis_tready`` low for part of the
   time, has no such margin, and those frames are dropped as the interface allows.
