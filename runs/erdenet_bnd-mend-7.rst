@@ -1,9 +1,9 @@
-Seventh pass: three mends after the RTL freeze
-===============================================
+Seventh pass: four mends after the RTL freeze
+==============================================
 
-Three faults found in simulation after the RTL was frozen changed the RTL of both levels and the partition's
-constraints (design review rows reset against ``desc_down``, jumbo frames at full rate and ingress budget of the
-partition). This pass lays both levels out again from their synthesis on one commit of the flow and runs sign-off on
+Four faults found in simulation after the RTL was frozen changed the RTL of both levels and the partition's
+constraints (design review rows reset against ``desc_down``, jumbo frames at full rate, ingress budget of the
+partition and dropped frame in the writer). This pass lays both levels out again from their synthesis on one commit of the flow and runs sign-off on
 them. Figures are at SS in mode ``func`` unless named otherwise, in ps. The machine has 15 cores (2.0 GHz Xeon); the
 partition ran at 8 threads, the top's tree and route stages at 12, as ``make signoff`` pins them.
 
@@ -63,3 +63,24 @@ Ingress budget of the partition
 The partition's ``func`` constraints and its sign-off configuration gave ``rx_data`` and ``rx_ctrl`` a maximum input
 delay of 340 ps against the falling edge of ``rx_fclk``, where the specification's Port budgets give 350 ps for the
 top's route of about 5 um. Both now use 350 ps, and the integration notes give the same.
+
+A dropped frame left in the writer
+----------------------------------
+
+Case. With the line buffer nearly full and no line released, a frame whose line found the writer's two entries and the
+staging register all taken was dropped, and the packer rewound its next line to the frame's first line. The frame's
+lines already in the staging register and in the writer stayed there, waiting for the top to release their addresses,
+so every later line found no room and later frames that fitted the returned lines were dropped too. At the partition's
+ports, with six 2,560-byte frames held and 30 idle words between frames, the seventh frame was dropped at line 255 as
+it should be, and then an eighth of 932 bytes and a ninth of 44 bytes were dropped as well (``DROPS`` 3 instead of 1).
+No data was corrupted: the stale lines were written once their lines were released, to lines free by then.
+
+Mend (commit a8350b0). The dropped frame's entries are those after the last entry that pushes a descriptor, since
+frames enter the staging register and the writer in order and each finished frame ends with a pushing entry. At a drop
+``bnd_packer`` clears its staging register unless its entry pushes, and ``bnd_line_writer`` discards its spare entry
+unless it or the staged entry pushes, and its head entry too unless the head pushes or is written in that cycle.
+
+Test. ``overflow`` gains a step on the bench's own partition, which takes descriptors but releases no line: it sends
+the nine frames above and expects the tags of frames 1 to 6 and 8 at their lines, then, once the buffer's first line is
+released, the ninth at the last line. On the RTL before the mend (the bench of a8350b0 on the RTL of 5bbc298) the run fails with
+the eighth and ninth frames missing; after it, all twelve runs pass (47.0 s of CPU).

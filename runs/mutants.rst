@@ -47,3 +47,16 @@ partition (296 s). The top's survivors are 6, 96 and 102 as above. The partition
 no-push term of ``desc_down`` stuck at 1, which the receive-reset sweep of ``reset_each`` did not reach with its 2 ns
 steps. The sweep now steps 0.5 ns over the cycles of the push, the mutant by hand fails ``reset_each``, and the same
 run on commit 519d1b0 passed at the partition (296 s) with survivors 21 and 96 only.
+
+Mutants after the dropped-frame mend
+------------------------------------
+
+``signoff run ... --only lock,design,bench,mutants,coverage`` on commit 7c96bff (the RTL of the dropped-frame mend,
+a8350b0, with the bench's new ``overflow`` step) passed at the partition (858 s for mutants, 29 of 30 caught over all
+modules, 19 of 20 in control logic) and at the top (1,111 s for mutants). The draws changed with the RTL, and every
+survivor falls in a class above. At the partition, 24 is ``out_data`` while the node holds a message (21 above) and 95
+the held address written in idle cycles (94 above). At the top, 6 is the read tree's clock-gate enable (6 above), 96 a
+node's ``out_node`` while it holds a message (96 above), and 101 a partition's register side that leaves its down state
+sooner after a core reset (102 above). The partition's draw put three mutants into the new discard logic, all caught:
+2 (``retire`` inverted in ``discard_head``, by ``overflow``), 18 (``spare_kept`` inverted as the head's address select)
+and 103 (the staging register's next state stuck at 1, both by ``workload``).
