@@ -9,8 +9,10 @@ power grid and sizes as the build made them, and corrects the size plan.
 Each figure names its run. *Top fifth pass* is the top's build of flow commit 997febf with ECO route commit 14ba6d1
 (run record Top fifth pass from a clean checkout on a new machine), read at its synthesis, placement, tree, route or
 final database as named. *Partition third route* is the partition's third route with ECO 3280183 (run record Partition
-third route to GDS), which the fifth pass rebuilt to the same figures at 997febf. Figures read on the partition's timing
-view or the SRAM's typical-only view are estimates and are marked so.
+third route to GDS), which the fifth pass rebuilt to the same figures at 997febf. *Partition seventh pass* is the
+partition of commit 7c96bff, which carries the four mends after the RTL freeze (run record Seventh pass: four mends
+after the RTL freeze); its floorplan is the third route's. Figures read on the partition's timing view or the SRAM's
+typical-only view are estimates and are marked so.
 
 Floorplan of the partition
 --------------------------
@@ -23,7 +25,7 @@ Floorplan of the partition
    * - outline
      - 46.926 x 117.18 um (1:2.5), core from (1.026, 1.08) to (45.9, 116.1) um
    * - utilization
-     - 58.0% at the start, 64.9% routed, 21,145 cells (partition third route)
+     - 58.6% at the start, 65.6% final, 21,316 cells (partition seventh pass)
    * - routing
      - M2 to M6, no signal wire on M7, where the top's supply straps cross
    * - ingress pins, south edge
@@ -193,7 +195,7 @@ open shift hold inside the partitions (integration notes, section Sign-off state
 Clock structure of the partition
 --------------------------------
 
-``core_clk`` enters at the middle of the north edge and the tree builder distributes it to 4,133 registers and 32 clock
+``core_clk`` enters at the middle of the north edge and the tree builder distributes it to 4,134 registers and 32 clock
 gates with LVT buffers. The ``rx_fclk`` multiplexer (``AO21x2``, LVT) sits in the first row behind the ``rx_fclk`` pin
 at the south edge, and its scan half (``AND2x4``) stands by the ``scan_clk`` pin at the north edge and drives it
 through a ``BUFx12f`` repeater halfway, over about 95 um of wire. The tree builder distributes ``rx_fclk`` from the
@@ -208,21 +210,21 @@ has a small tree of its own from the north edge.
      - skew at SS (ps)
      - insertion at FF (ps)
      - source
-   * - ``core_clk``, 4,165 sinks
-     - 118.1 to 224.7
-     - 27.6
-     - 66.0 to 126.3
-     - own clock check, partition third route
+   * - ``core_clk``, 4,166 sinks
+     - 116.6 to 222.3
+     - 26.2
+     - 64.8 to 124.4
+     - own clock check, partition seventh pass
    * - ``rx_fclk``, 657 sinks
-     - 143.0 to 157.7
-     - 13.5; capture spread 3.8
-     - 79.1 to 93.4
-     - own clock check, partition third route
+     - 142.1 to 154.0
+     - 10.9; capture spread 8.9
+     - 79.2 to 89.3
+     - own clock check and own ingress check, partition seventh pass
    * - ``ring_clk``, 91 sinks
-     - 85.2 to 89.7
-     - 4.1
-     - 47.7 to 51.7
-     - own clock check, partition third route
+     - 87.6 to 94.1
+     - 5.8
+     - 48.8 to 55.1
+     - own clock check, partition seventh pass
 
 The partition's timing views carry this insertion in their clock arcs, and the top's trees take the middle of it for
 each partition pin.
@@ -292,8 +294,8 @@ reports read 2.63% and 1.43% at SS.
 Sizes
 -----
 
-The partition's estimate of 20,000 cells holds. At ``DESC_DEPTH`` 32 it synthesizes to 17,862 cells and routes to
-21,145 after its ECO (partition third route), 4,858 of them scan flops.
+The partition's estimate of 20,000 cells holds. At ``DESC_DEPTH`` 32 it synthesizes to 17,945 cells and ends with
+21,316 after its ECO (partition seventh pass), 4,859 of them scan flops.
 
 The top's estimate of 14,000 cells, 21,000 with the egress FIFO, counted neither the read tree registered at every level
 in 64-bit slices, nor the full egress FIFO of 8 x 593 bits with its replicated read side, nor the repeaters and hold

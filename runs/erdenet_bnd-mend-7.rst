@@ -84,3 +84,98 @@ Test. ``overflow`` gains a step on the bench's own partition, which takes descri
 the nine frames above and expects the tags of frames 1 to 6 and 8 at their lines, then, once the buffer's first line is
 released, the ninth at the last line. On the RTL before the mend (the bench of a8350b0 on the RTL of 5bbc298) the run fails with
 the eighth and ninth frames missing; after it, all twelve runs pass (47.0 s of CPU).
+
+The partition laid out with all four mends
+------------------------------------------
+
+``make signoff`` from commit 7c96bff, on a build folder whose stage keys all changed with the RTL, so every stage of the
+partition ran again from synthesis; this machine ran the stages about twice as fast as the clean-checkout build's. The
+partition's views were done at 125 min. Its sign-off was then run by hand with the command of ``make signoff``'s branch
+and ``--record`` (``signoff run signoff/bnd_channel.toml --out build/signoff/bnd_channel -j 3 --record``, at commit
+7cbe1ad, which changed only records), since three bench figures were new and the others had moved, followed by the
+branch's own steps (``make -k signoff-channel-steps OWN_THREADS=3 NUM_CORES=3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup ``core_clk``
+     - hold ``core_clk``
+     - other
+     - time
+   * - tree
+     - +51.8
+     - +10.0
+     - 21,220 cells, 65.4% with taps
+     - 11 min from the start, synthesis and placement included
+   * - global route
+     - +33.7
+     - +9.8
+     - overflow 0
+     - 267 s
+   * - detailed route
+     - +49.5
+     - +7.9
+     - 0 router markers
+     - 51.6 min at 8 threads
+   * - ECO
+     - +49.9
+     - +8.1
+     - func: nothing to repair; shift: hold -4.6 ps repaired, then every signal wire routed again (41 min), 0
+       markers; 21,316 cells, 65.6%
+     - 48 min
+   * - sign-off
+     - +50.4 (SS)
+     - +8.1 (FF)
+     - **SIGNOFF PASS**, 27 checks passed, record not compared while it was written; shift hold +9.5 ps at FF
+     - 58.5 min at ``-j 3``, the top's flow beside it
+
+The project's own checks on the final database: flat timing setup +50.4 ps at SS and hold +8.1 ps at FF in ``func``,
+hold +9.5 ps at FF in ``shift``; ``core_clk`` insertion 222.3 ps and skew 26.2 ps at SS (124.4 ps and 13.0 ps at FF);
+``rx_fclk`` insertion 154.0 ps at SS; ingress data-to-clock skew -40.6 to +8.8 ps at SS and -26.4 to -3.0 ps at FF,
+capture-clock spread 8.9 ps; SLVT 2.9% of cells and 2.1% of area; utilization 58.6% at the start and 65.6% final; 213
+n-wells, all tapped; scan shift through the 4 chains with 4,859 of 4,859 scan flops read in place; the floorplan and
+scan targets pass (27 rules). The ingress budget of max 350 ps is met: ``rx_fclk`` setup +204.4 ps at SS.
+The layout picture is ``runs/pictures/bnd_channel-final-7.png``.
+
+The top
+-------
+
+The top's flow started on the new views at 125 min (``make final-erdenet_bnd``): its synthesis and floorplan were
+unchanged and kept, and placement, the tree and the global route ran again. Tree stage status: ``core_clk`` setup +0.9
+ps, hold -8.5 ps. Global route (46 min): setup +1.9 ps, hold -21.1 ps (TNS -4,367.5 ps) before the ECO, ``ring_clk``
+hold +1.5 ps, 0 overflow, 45,456 cells, against setup -26.8 ps on the sixth pass's global route. Its detailed route,
+ECO, final database and sign-off had not ended when this was written, so the top of this pass is not signed off; its
+last complete sign-off is the fifth pass's, on the RTL before these mends.
+
+Report excerpts
+---------------
+
+Sign-off of the partition (its log, selected lines):
+
+::
+
+    PASS  lvs          7 of 7 items passed, 130 s
+    PASS  slack        39 of 39 items passed, 587 s
+    PASS  ir           2 of 2 items passed, 1955 s
+    PASS  drc          3 of 3 items passed, 2819 s
+    SIGNOFF PASS bnd_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Own flat timing, SS and FF in func (flat_timing_*_func.txt):
+
+::
+
+    pass setup all        WNS     50.4 TNS        0.0 ps, limit 0.0
+    pass hold  all        WNS     26.6 TNS        0.0 ps, limit 0.0
+    pass setup all        WNS    233.9 TNS        0.0 ps, limit 0.0
+    pass hold  all        WNS      8.1 TNS        0.0 ps, limit 0.0
+
+Partition status lines (STATUS.txt of the build, setup and hold WNS and TNS in ps):
+
+::
+
+    cts      setup core_clk 51.8 0.0 rx_fclk 211.0 0.0 ring_clk 4431.9 0.0  hold core_clk 10.0 0.0 rx_fclk 10.1 0.0 ring_clk 10.4 0.0  overflow -  drc -  cells 21220  area 3346.8 um2 (65.4% with taps)  time 129 s  03:17
+    grt      setup core_clk 33.7 0.0 rx_fclk 215.1 0.0 ring_clk 4413.8 0.0  hold core_clk 9.8 0.0 rx_fclk 10.4 0.0 ring_clk 10.1 0.0  overflow 0  drc -  cells 21265  area 3350.8 um2 (65.5% with taps)  time 267 s  03:23
+    route    setup core_clk 49.5 0.0 rx_fclk 206.0 0.0 ring_clk 4399.2 0.0  hold core_clk 7.9 0.0 rx_fclk 8.2 0.0 ring_clk 10.3 0.0  overflow -  drc 0  cells 21265  area 3350.8 um2 (65.5% with taps)  time 3096 s  04:16
+    eco      setup core_clk 49.9 0.0 rx_fclk 204.4 0.0 ring_clk 4407.3 0.0  hold core_clk 8.1 0.0 rx_fclk 10.6 0.0 ring_clk 10.0 0.0  overflow -  drc 0  cells 21316  area 3354.5 um2 (65.6% with taps)  time 0 s  05:04
+    final    setup core_clk 49.9 0.0 rx_fclk 204.4 0.0 ring_clk 4407.3 0.0  hold core_clk 8.1 0.0 rx_fclk 10.6 0.0 ring_clk 10.0 0.0  overflow -  drc -  cells 21316  area 3354.5 um2 (100.0% with taps)  time 111 s  05:08

@@ -239,6 +239,18 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - partition sign-off drc passes
      - partition 21,294 cells; top 43,907 cells at the tree
      - Sixth pass: the closure classes, section Clean-checkout build at c18f269
+   * - seventh pass, four mends
+     - both
+     - 7c96bff (sign-off at 7cbe1ad)
+     - partition to sign-off, hand-off and own checks; top through global route, its detailed route running when the
+       record was written
+     - partition +50.4 (sign-off); top +1.9 / +203.8 (global route status)
+     - 0
+     - partition +8.1 FF (sign-off), shift +9.5 FF (flat); top -21.1 ``core_clk`` (global route status)
+     - 0 (global route, both levels)
+     - partition 0 router markers; sign-off drc passes
+     - partition 21,316 cells, 3,354.5 um2, 58.6% starting; top 45,456 cells at global route
+     - Seventh pass: four mends after the RTL freeze
    * - mutants
      - both
      - 5ce3537

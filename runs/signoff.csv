@@ -2,24 +2,27 @@ name,figure,value
 bnd_channel,bench_b2b_idle_cycles,0
 bnd_channel,bench_cycles,16802
 bnd_channel,bench_desc_depth,32
+bnd_channel,bench_jumbo_drops,0
+bnd_channel,bench_jumbo_pace_pct,100
 bnd_channel,bench_latency_ns,19.2
 bnd_channel,bench_mixed_drops,425
 bnd_channel,bench_overflow_desc_drops,922
 bnd_channel,bench_overflow_line_drops,386
 bnd_channel,bench_pace_pct,99.95
-bnd_channel,cell_area_um2,3332.35
+bnd_channel,bench_reset_end_cases,21
+bnd_channel,cell_area_um2,3354.54
 bnd_channel,core_area_um2,5161.41
 bnd_channel,die_area_um2,5498.79
-bnd_channel,excepted_endpoints,5870
+bnd_channel,excepted_endpoints,5891
 bnd_channel,exceptions,11
-bnd_channel,hold_slack_ns,0.006513
+bnd_channel,hold_slack_ns,0.008096
 bnd_channel,max_delays_ns,10.9412
 bnd_channel,period_ns,0.941176
-bnd_channel,power_mw,8.39731
-bnd_channel,setup_slack_ns,0.028482
-bnd_channel,synth_cells,17862
-bnd_channel,timed_endpoints,20766
-bnd_channel,wire_length_um,110212
+bnd_channel,power_mw,8.4067
+bnd_channel,setup_slack_ns,0.050377
+bnd_channel,synth_cells,17945
+bnd_channel,timed_endpoints,20770
+bnd_channel,wire_length_um,113980
 erdenet_bnd,bench_b2b_idle_cycles,0
 erdenet_bnd,bench_cycles,16802
 erdenet_bnd,bench_desc_depth,32

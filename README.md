@@ -10,59 +10,67 @@ Erdenet-BND is the packet bonding reassembler of a 400G bonding chip. It receive
 The picture is the final top of its fifth pass (680.1 x 309.1 um, flow 997febf, ECO route 14ba6d1), with its wiring
 and supply straps.
 
-**The design is not signed off.** The channel partition gives **SIGNOFF PASS** (28 checks; setup +28.5 ps at SS,
-hold +6.5 ps at FF), on its sixth pass (commit 192ad85) and again from a clean checkout at commit c18f269. The top's
-last complete pass, the fifth, gives SIGNOFF FAIL (setup -3.9 ps at SS from `m_axis_tready`; lvs open on the tool's
-wells item). Its sixth pass, with the fixes of the record Sixth pass: the closure classes, repeats exactly from a clean
-checkout through its global route and was in its detailed route when this was written: on this machine each stage
-takes 2.2 to 3 times as long as before, so one `make signoff` takes about 13 hours, and the top's ECO, final database
-and sign-off have not run on this pass. The egress registers that `m_axis_tready` reaches have 19 to 54 ps between
-setup at SS and hold at FF, which the ECO now widens ahead of its hold repair (record Sixth pass: the closure classes,
-section Class 3 again). The RTL of both levels is frozen at commit 00d6b5e.
+<img src="runs/pictures/bnd_channel-final-7.png" width="180" alt="final partition of the seventh pass">
+
+The second picture is the final channel partition of its seventh pass (46.9 x 117.2 um, commit 7c96bff).
+
+**The design is not signed off.** The channel partition gives **SIGNOFF PASS** (27 checks passed; setup +50.4 ps at
+SS, hold +8.1 ps at FF) on its seventh pass: the RTL of commit 7c96bff, laid out from synthesis by `make signoff` on
+that commit and signed off at 7cbe1ad, which changed only records. The seventh pass carries the four mends made after
+the RTL freeze at 00d6b5e (record Seventh pass: four mends after the RTL freeze): `desc_down` against a receive reset,
+line release for 9,600-byte frames at full rate, the partition's ingress budget of max 350 ps, and a dropped frame's
+lines leaving the writer. The top's last complete pass, the fifth, is on the RTL before the mends and gives SIGNOFF FAIL
+(setup -3.9 ps at SS from `m_axis_tready`; lvs open on the tool's wells item). The top of the seventh pass, on the new
+partition's views and with the mended line release, was in its detailed route when this was written (global route:
+setup +1.9 ps, hold -21.1 ps before the ECO, 0 overflow); its ECO, final database and sign-off have not run, so no
+sign-off figure of the top below is of the current RTL.
 
 ## Targets and results
 
 Each figure names the run and commit that made it; the records are in `runs/`. Figures of the top rest on the
-partition's timing view and the SRAM's typical view and are estimates. "Sixth pass" is the partition of commit
-192ad85, rebuilt to the same figures from a clean checkout at c18f269; "fifth pass" is the top of flow 997febf and ECO
-route 14ba6d1, on the previous partition.
+partition's timing view and the SRAM's typical view and are estimates. "Seventh pass" is the partition of commit
+7c96bff (record Seventh pass: four mends after the RTL freeze); "fifth pass" is the top of flow 997febf and ECO route
+14ba6d1, on an earlier partition and the RTL before the mends. Bench figures are from sign-off's bench group at
+7cbe1ad.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| egress pace, 160-byte frames on eight channels | at least 99% | 99.95% | bench `workload`, 00d6b5e |
-| egress pace, 193-byte frames | at least 99% | 99.91% | bench `pace193`, 00d6b5e |
+| egress pace, 160-byte frames on eight channels | at least 99% | 99.95% | bench `workload`, 7cbe1ad |
+| egress pace, 9,600-byte frames on eight full channels | at least 99%, no drop | 100.00%, 0 drops | bench `mixed` (its last step), 7cbe1ad |
+| egress pace, 193-byte frames | at least 99% | 99.91% | bench `pace193`, 7cbe1ad |
 | first beat after its tag is expected | at most 7 cycles | 7 cycles | unit simulation of the top, 59e2d95 |
-| single-beat packets back to back | no idle cycle | 0 idle cycles | bench `backpressure`, 00d6b5e |
-| coverage, both levels | 90% of lines and branches | 100% and 100% (one unreachable arm excluded) | sign-off coverage, 00d6b5e |
-| sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed: setup +28.5 ps at SS, hold +6.5 ps at FF, drc, lvs (wells included) and ir pass; figures in runs/signoff.csv | partition sixth pass, 192ad85; the same figures from a clean checkout at c18f269 |
-| partition timing, flat over the partition | met | setup +28.5 ps at SS, hold +6.5 ps at FF in func; shift hold +6.5 ps at FF | own flat check, partition sixth pass, 192ad85 |
-| partition size and utilization | about 20,000 cells, 58% starting | 21,294 cells; 58.0% starting, 65.2% final | partition sixth pass, 192ad85 |
-| ingress, partition alone | skew +-100 ps, spread 80 ps, insertion 350 ps | skew -63.7 to -0.9 ps at SS, -41.5 to -10.7 ps at FF; spread 3.7 ps; `rx_fclk` insertion 96.1 ps at SS | own ingress and clock checks, partition sixth pass, 192ad85 |
-| `core_clk` skew and insertion inside the partition | at most 100 ps and 595 ps (whole hierarchy) | 14.2 ps, 127.3 ps at SS | own clock check, partition sixth pass, 192ad85 |
-| SLVT share | at most 28% | partition 3.0% of cells, 2.2% of area; top 12.0% of cells, 9.4% of area | partition sixth pass, 192ad85; top fifth pass |
-| scan shift through every chain, random functional inputs | every chain flushed | partition: 4 chains, 4,858 of 4,858 scan flops read in place, 129 inputs random; top (fifth pass netlists): 36 chains, 11,217 of 11,217 read in place, 630 inputs random | partition sixth pass, 192ad85; top fifth pass, simulation of 4dd4677 |
+| single-beat packets back to back | no idle cycle | 0 idle cycles | bench `backpressure`, 7cbe1ad |
+| coverage, both levels | 90% of lines and branches | 100% and 100% (one unreachable arm excluded) | sign-off coverage, 7c96bff and 7cbe1ad |
+| sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed: setup +50.4 ps at SS, hold +8.1 ps at FF, drc, lvs (wells included) and ir (0.34%) pass; figures in runs/signoff.csv | partition seventh pass, 7c96bff, sign-off at 7cbe1ad |
+| partition timing, flat over the partition | met | setup +50.4 ps at SS, hold +8.1 ps at FF in func; shift hold +9.5 ps at FF | own flat check, partition seventh pass |
+| partition size and utilization | about 20,000 cells, 58% starting | 17,945 synthesized, 21,316 final; 58.6% starting, 65.6% final | partition seventh pass |
+| ingress, partition alone | skew +-100 ps, spread 80 ps, insertion 350 ps; input delay max 350 ps | skew -40.6 to +8.8 ps at SS, -26.4 to -3.0 ps at FF; spread 8.9 ps; `rx_fclk` insertion 154.0 ps at SS; `rx_fclk` setup +204.4 ps at max 350 ps | own ingress and clock checks, partition seventh pass |
+| `core_clk` skew and insertion inside the partition | at most 100 ps and 595 ps (whole hierarchy) | 26.2 ps, 222.3 ps at SS | own clock check, partition seventh pass |
+| SLVT share | at most 28% | partition 2.9% of cells, 2.1% of area; top 12.0% of cells, 9.4% of area | partition seventh pass; top fifth pass |
+| scan shift through every chain, random functional inputs | every chain flushed | partition: 4 chains, 4,859 of 4,859 scan flops read in place, 129 inputs random; top (fifth pass netlists): 36 chains, 11,217 of 11,217 read in place, 630 inputs random | partition seventh pass; top fifth pass, simulation of 4dd4677 |
 | sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: 27 groups pass; slack fails, setup -3.9 ps at SS at 10 endpoints (`m_axis_tready` to the egress select registers); lvs open on its wells item (pending row erdenet_bnd:lvs:wells) | top fifth pass, sign-off at 14ba6d1 |
-| top sixth pass, routed, status at SS | met | setup -1.8 ps (TNS -1.8 ps), hold -16.4 ps `core_clk` (TNS -681.4 ps), -14.7 ps `ring_clk`, `rx_fclk` setup +214 ps; 0 router markers, 1 h 0 min at 12 threads (before the ECO; the fifth pass: setup -20.5 ps, hold -17.2 ps) | top sixth pass, route, 93f411e |
+| top seventh pass, status at global route | met | `core_clk` setup +1.9 ps, hold -21.1 ps (TNS -4,367.5 ps), `ring_clk` hold +1.5 ps, 0 overflow, 45,456 cells, before the ECO; the fifth pass's global route read setup -26.8 ps | top seventh pass, global route, 7cbe1ad |
 | top timing, flat over the hierarchy | met | SS func **setup -3.1 ps**; FF func **hold -4.0 ps** (`m_axis_tready` to `u_egress.consumed`); FF shift **hold -21.1 ps** (scan flops' D pins, class 1 of the closure record) | own flat check, top fifth pass |
 | ingress, final top with the partitions | skew +-100 ps, spread 80 ps | **+68.7 to +186.3 ps at SS** on all eight channels, +21.7 to +73.1 ps at FF, spread 3.8 ps (the shift repair's buffers, class 1) | own ingress check, top fifth pass (the Erdenet-BND ingress report) |
 | `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 57.1 ps and 522.1 ps at SS, 62.1 ps and 365.9 ps at FF | own clock check, top fifth pass |
 | a partition's `ring_clk` and `scan_clk` pins against its `core_clk` pin in shift | within +-80 ps, early against late | `u_chan0` -61.9 to +18.9 ps at SS, -48.1 to +6.5 ps at FF | own clock check in shift, top fifth pass, check of 4dd4677 |
 | top size | plan: about 30,500 synthesized, 48,000 placed | 30,551 synthesized, 46,210 routed, 47,958 after the ECO | top fifth pass (Erdenet-BND plan as built, section Sizes) |
-| static IR drop | 1% partition, 2% top | sign-off's ir group passes both levels: top 1.01% on `VDD`, 0.37% on `VSS`; the flow's own report reads 2.63% at the top, which its own grid model gives as 1.12% with sign-off's workload currents at SS (record Sixth pass: the closure classes, class 7), and 1.43% at the partition (pending row ir_flow) | top fifth pass; partition third route |
+| static IR drop | 1% partition, 2% top | sign-off's ir group passes both levels: partition 0.34% (seventh pass), top 1.01% on `VDD`, 0.37% on `VSS` (fifth pass); the flow's own report reads 2.63% at the top, which its own grid model gives as 1.12% with sign-off's workload currents at SS (record Sixth pass: the closure classes, class 7), and 1.43% at the partition (third route; pending row ir_flow) | partition seventh pass; top fifth pass; partition third route |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, plan, integration and review documents; the Murphi models; the RTL of both
-levels, frozen; the self-checking bench, mutants and coverage; the four-state reset check; the constraints of both
-levels in both modes, with the shift exceptions backed by the shift simulation on random functional inputs; the
-channel partition from floorplan to GDS, its hand-off views with manifest (`make handoff-bnd_channel`) and its own
-checks; the project's own checks, each seen to fail on a bad input.
+levels (frozen at 00d6b5e, then changed only by the seventh pass's four mends); the self-checking bench, mutants and
+coverage; the four-state reset check; the constraints of both levels in both modes, with the shift exceptions backed by
+the shift simulation on random functional inputs; the channel partition from synthesis to GDS on the current RTL,
+signed off, with its hand-off views and manifest (`make handoff-bnd_channel`) and its own checks; the project's own
+checks, each seen to fail on a bad input.
 
-Open, each with a row in `signoff/pending`: the top's sign-off (top_signoff), its lvs wells item (reason `tool:`), flat
-timing of the whole hierarchy (flat_timing) and the ingress at the top (ingress_skew), each last read on the fifth pass
-and fixed at its cause for the sixth; the flow's own IR reading at the partition (ir_flow); the ECO's detailed route over
-the whole die (eco_route); and the wall time of `make signoff` from a clean checkout (wall_time), about 13 hours on
-this machine.
+Open, each with a row in `signoff/pending`: the top's layout and sign-off on the current RTL (top_signoff), its lvs
+wells item (reason `tool:`, not tried again since no top of this pass has a GDS yet), flat timing of the whole
+hierarchy (flat_timing) and the ingress at the top (ingress_skew), each last read on the fifth pass; the flow's own IR
+reading at the partition (ir_flow); the ECO's detailed route over the whole die (eco_route); and the wall time of
+`make signoff` from a clean checkout (wall_time).
 
 Known weaknesses, the longest of them (the full list is in the record Known weaknesses):
 - A detailed route of the top, and the ECO's route too, passes over the whole die whatever the number of nets.
