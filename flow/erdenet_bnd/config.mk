@@ -90,10 +90,11 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1 -verbos
 
 # eco
 # flow/erdenet_bnd/eco.tcl repairs what extraction of the routed database shows, func at both corners and then
-# shift's hold. A hold miss that repair_timing leaves gets a delay cell ahead of its pin, whose delay at SS is about
-# 35 ps.
-export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
-export ECO_HOLD_CELL_DELAY = 35
+# shift's hold. A hold miss that repair_timing leaves gets a delay cell ahead of its pin: the first of these, longest
+# delay first, that leaves the pin ECO_HOLD_SETUP_KEEP ps of setup slack, timed with the cell in place. The 5 ps are
+# kept for the detailed route of the cell's new wires, which the round times on estimates.
+export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
+export ECO_HOLD_SETUP_KEEP = 5
 # Slew and capacitance are repaired on the routed wires with these margins (%), with the ports that the func SDC holds
 # at 0 left free.
 export ECO_SLEW_MARGIN = 20

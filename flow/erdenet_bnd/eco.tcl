@@ -265,35 +265,87 @@ if {$mode eq "func" && $repair_hold} {
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 }
+# takes the delay cell that insert_buffer put ahead of a load pin out again: the pin goes back on the cell's input
+# net, and the cell and its output net are deleted. The cell is found from the pin, as the driver of its net.
+proc take_out_buffer {pin} {
+  set load [sta::sta_to_db_pin $pin]
+  set output [$load getNet]
+  set inst ""
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq "" || ![string match eco_hold_* [$inst getName]]} {
+    error "eco: no delay cell of this round drives [get_full_name $pin]"
+  }
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  if {$input eq "" || $input eq "NULL" || [llength [$output getITerms]] != 2} {
+    error "eco: delay cell [$inst getName] ahead of [get_full_name $pin] can't be taken out"
+  }
+  $load disconnect
+  $load connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
 unset_dont_use [get_lib_cells */HB*]
 if {$repair_hold} {
   repair_timing -hold -hold_margin 10 -verbose
   # repair_timing can leave an endpoint that it does not repair (RSZ-0064), as it left u_egress.consumed's D pin
-  # 10 ps short at global route while the same pin had 70 ps of setup slack. Each endpoint still under the floor gets
-  # a delay cell ahead of its pin where its setup slack covers the cell's delay at SS with 20 ps to spare.
+  # 10 ps short at global route while the same pin had 70 ps of setup slack, and on the seventh pass's routed top ten
+  # egress registers behind m_axis_tready 0.3 to 15.1 ps short, whose setup slack of 24 to 55 ps did not cover its
+  # hold margin. Each endpoint still under the floor gets a delay cell ahead of its pin: the cells of ECO_HOLD_CELLS
+  # are tried in their order, longest delay first, and the first one that leaves the pin at least
+  # ECO_HOLD_SETUP_KEEP ps of setup slack and more hold slack than before, both timed with the cell in place, is kept;
+  # every other is taken out again. A pin that no cell fits is named and left.
   set added 0
+  set tried 0
   for {set round 0} {$round < 4} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $hold_floor]
     if {![llength $ends]} break
     # the path ends are read before any cell goes in, which invalidates them
     set pins {}
     foreach end $ends {
-      lappend pins [list [get_property $end endpoint] [get_property $end slack]]
+      lappend pins [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
     }
     set round_added 0
     foreach entry $pins {
-      lassign $entry pin hold
+      lassign $entry name hold
+      set pin [get_pins $name]
       set setup [get_property $pin slack_max]
-      if {![string is double -strict $setup] || $setup < $::env(ECO_HOLD_CELL_DELAY) + 20} {
-        puts "eco: [get_full_name $pin] hold $hold ps left, setup $setup ps"
+      if {![string is double -strict $setup]} {
+        puts "eco: $name hold $hold ps left, no setup slack"
         continue
       }
-      # a port or a pin that insert_buffer refuses is left and named
-      if {[catch {insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name eco_hold_$added \
-        -net_name eco_hold_net_$added} message]} {
-        puts "eco: [get_full_name $pin] hold $hold ps left: $message"
+      set kept ""
+      foreach cell $::env(ECO_HOLD_CELLS) {
+        set buffer eco_hold_$tried
+        incr tried
+        # a port or a pin that insert_buffer refuses is left and named
+        if {[catch {insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $buffer \
+          -net_name eco_hold_net_$buffer} message]} {
+          puts "eco: $name hold $hold ps left: $message"
+          break
+        }
+        set new_setup [get_property $pin slack_max]
+        set new_hold [get_property $pin slack_min]
+        if {[string is double -strict $new_setup] && [string is double -strict $new_hold] \
+          && $new_setup >= $::env(ECO_HOLD_SETUP_KEEP) && $new_hold > $hold} {
+          set kept [format "%s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $cell $hold $new_hold $setup $new_setup]
+          break
+        }
+        take_out_buffer $pin
+      }
+      if {$kept eq ""} {
+        puts [format "eco: %s hold %.1f ps left, setup %.1f ps: no delay cell fits" $name $hold $setup]
         continue
       }
+      puts "eco: $name $kept"
       incr added
       incr round_added
     }
