@@ -29,9 +29,12 @@ TOP_BE_RUN = $(TOP_BE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 # A key holds a hash of a stage's inputs and is rewritten only when that hash changes. A stage runs when its key
 # differs from the one that it last ran with, or when its result is missing. Stages own the results folder one at a
-# time.
+# time. Every input that a key hashes is built before it, and a missing input stops the key: a key once taken while
+# the placed database did not yet exist differed from every later one, so each later make ran the whole back end
+# again from the tree.
 define top_be_key
 	@mkdir -p $(dir $@)
+	@for input in $(1); do [ -e "$$input" ] || { echo "$(notdir $@): input $$input missing"; exit 1; }; done
 	@new=$@.new.$$$$; { echo '$(2)'; sha256sum $(sort $(1)) /dev/null | cut -c1-64; } | sha256sum > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
@@ -65,7 +68,7 @@ final-erdenet_bnd: $(TOP_BE_KEYS)/final.done
 
 # clock tree, repair of func at both corners on the built tree, then shift's hold in a session of its own
 # The status scripts write only STATUS.txt and the clock figures, so they are no input of the stage's key.
-$(TOP_BE_KEYS)/cts.key: .top-force
+$(TOP_BE_KEYS)/cts.key: .top-force $(TOP_BE_PLACED) $(TOP_ABSTRACT_TARGET)
 	$(call top_be_key,$(TOP_BE_PLACED) $(TOP_BE_PLACED_SDC) $(TOP_SDC) $(TOP_ABSTRACT) \
 	  $(addprefix flow/erdenet_bnd/,pre_cts.tcl post_cts.tcl clock_figures.tcl shift_hold.tcl),\
 	  $(call top_be_settings,clock tree,global route) $(TOP_BE_DONT_USE))
