@@ -148,6 +148,56 @@ hold +1.5 ps, 0 overflow, 45,456 cells, against setup -26.8 ps on the sixth pass
 ECO, final database and sign-off had not ended when this was written, so the top of this pass is not signed off; its
 last complete sign-off is the fifth pass's, on the RTL before these mends.
 
+The pass again from a clean checkout
+------------------------------------
+
+``make signoff`` from a clean checkout of 73c6bea (records only changed since 7cbe1ad), on a machine with 15 cores (AMD
+EPYC) and an empty build folder, with the thread counts that ``make signoff`` pins.
+
+The partition. Its views were done at 61 min (tree at 5 min from the start, global route 124 s, detailed route 23 min
+with 0 router markers, ECO with its full route 25 min, final database 1 min), against 125 min on the machine of the
+first build of this pass. Every status line equals the first build's to the tenth of a picosecond (``core_clk`` setup
++49.9 ps, hold +8.1 ps, ``rx_fclk`` setup +204.4 ps, 21,316 cells, 3,354.5 um2), so the flow repeats exactly on this
+machine too. Its sign-off ran without ``--record`` beside the top's flow (``-j 3``, 34 min) and gives **SIGNOFF PASS
+bnd_channel: 28 passed**, the record compared this time (26 of 26 figures within 2% of ``runs/signoff.csv``): setup
++50.4 ps at SS, hold +8.1 ps at FF, IR 0.34%, 17,945 synthesized cells. Its own steps pass: scan shift (``SCAN SHIFT
+PASS 4 chains, 1586 cycles``), the ingress report at SS and FF (0 failed), well taps (213 n-wells, all tapped) and the
+floorplan and scan targets (27 rules, 0 failed).
+
+The top. Tree stage: ``core_clk`` setup +0.9 ps, hold -8.5 ps, 44,005 cells (344 s). Global route (1,810 s): setup +1.9
+ps, hold -21.1 ps (TNS -4,367.5 ps), ``ring_clk`` hold +1.5 ps, 0 overflow, 45,456 cells; both equal to the first
+build's. Its repair again spent most of its time on one egress register (``u_egress.g_group[4].select[0]`` at -10.3 ps).
+The detailed route ended with 0 violations after 70 min at 12 threads (19,011 violations after its first pass of about
+40 min, then 2,465, 1,585, 36, 9, 9 and 0). Route status, extracted: ``core_clk`` setup -6.1 ps (TNS -106.1 ps), hold
+-17.8 ps (TNS -307.4 ps), ``ring_clk`` hold -8.9 ps, ``rx_fclk`` setup +204.3 ps or more on all eight.
+
+The ECO's rounds on that route:
+
+- clock round: 3 min;
+- shift round: 483 hold endpoints, from -17.8 ps to +10.0 ps, 0 delay cells from the fallback, 1,356 nets to route;
+- func round: 41 slew and capacitance violations repaired (245 buffers); the setup repair against ``m_axis_tready``
+  raised by 40 ps (the egress window step) ended at -16.8 ps against that raised budget and at +0.3 ps against the
+  round's own; the hold repair stopped at -15.1 ps (RSZ-0064) at the egress registers that ``m_axis_tready`` reaches,
+  and its fallback took none of the ten still under 0, since each had less setup slack (24 to 55 ps) than the HB1
+  cell's 35 ps plus 20 that it asked for. The round ended at setup +0.3 ps and hold **-14.4 ps**
+  (``u_egress.g_group[4].valid``), against the round's egress allowances (15 ps setup, 12 ps hold).
+
+The fallback now tries three cells, HB1xp67, BUFx2 and BUFx2 in SLVT, longest delay first, each timed in place, and
+keeps the first that leaves 5 ps of setup slack and more hold slack than before; it takes every other out again (commit
+89dfa8c). Timed in place, HB1xp67 gave these registers 11.2 to 13.0 ps of hold and took 28.7 to 32.6 ps of setup, and
+BUFx2 in SLVT gave 8.0 to 8.2 ps and took 15.5 to 16.5 ps. A trial of the func round with it, on this build's
+shift-round database in a folder of its own (3 threads), put in 50 delay cells (36 HB1xp67 and 14 BUFx2 in SLVT) and
+ended at setup +0.3 ps and hold **-2.2 ps**. Two registers fit no cell: ``u_egress.g_group[4].valid`` (hold -2.2 ps with
+11.3 ps of setup) and ``u_egress.g_group[8].valid`` (-1.5 ps with 21.5 ps), where the SLVT buffer would leave less than
+5 ps of setup.
+
+A fault in the build's keys then cost the routed database. The make of the final database that was started to take the
+new round deleted the top's tree, global route and detailed route and began the tree again, although none of their
+inputs had changed: the tree stage's key had been taken on the clean build before make had built the placed database, so
+it hashed a missing file and differed from every later key, and every later make would have run the top's back end again
+from the tree. The key now waits for the placed database and the partition's views, and a key whose input is missing
+stops (commit 1b0e20e). The tree and global route were run again on the same inputs.
+
 Report excerpts
 ---------------
 

@@ -251,6 +251,19 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - partition 0 router markers; sign-off drc passes
      - partition 21,316 cells, 3,354.5 um2, 58.6% starting; top 45,456 cells at global route
      - Seventh pass: four mends after the RTL freeze
+   * - seventh pass from a clean checkout
+     - both
+     - 73c6bea; ECO trial 89dfa8c
+     - partition to sign-off (record compared) and own checks; top through detailed route and ECO rounds, its routed
+       database then lost to the key fault mended at 1b0e20e
+     - partition +50.4 (sign-off); top -6.1 / +204.3 (route status)
+     - top -106.1 (route status)
+     - partition +8.1 FF (sign-off); top -17.8 (route status), -14.4 after the ECO's func round, -2.2 in its trial
+       with the new fallback
+     - 0 (global route, both levels)
+     - partition sign-off drc passes; top 0 router markers
+     - partition 21,316 cells; top 45,456 cells at detailed route
+     - Seventh pass: four mends after the RTL freeze, section The pass again from a clean checkout
    * - mutants
      - both
      - 5ce3537

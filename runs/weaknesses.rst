@@ -34,8 +34,11 @@ Flow
 - The ECO's egress allowances (15 ps setup, 12 ps hold) are fixed figures read on the fifth pass, not measured on the
   database that they repair. Its ``ring_in`` hold allowance is the larger of the two corners' leads, so it over-repairs
   at FF.
-- The ECO's delay-cell fallback for endpoints that ``repair_timing`` leaves (RSZ-0064) asks for the cell's delay plus
-  20 ps of setup slack, so an endpoint whose setup and hold slack together are smaller than that is left.
+- The ECO's delay-cell fallback for endpoints that ``repair_timing`` leaves (RSZ-0064) has three cells, whose
+  smallest step at the egress registers gave 8.0 to 8.2 ps of hold for 15.5 to 16.5 ps of setup (BUFx2 in SLVT), so a
+  register whose setup slack, less 5 ps, is smaller than that is left: two in the trial of the seventh pass's func
+  round (``u_egress.g_group[4].valid`` at hold -2.2 ps, ``g_group[8].valid`` at -1.5 ps, against the round's
+  allowances).
 - The repair at global route spends about a quarter of its ``repair_timing`` time on one hold endpoint,
   ``u_egress.consumed``, that it can't repair (fourth pass).
 - The tree stage balances branch means and leaves the registers of the cloned read-tree gates up to 43 ps after its

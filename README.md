@@ -14,16 +14,19 @@ and supply straps.
 
 The second picture is the final channel partition of its seventh pass (46.9 x 117.2 um, commit 7c96bff).
 
-**The design is not signed off.** The channel partition gives **SIGNOFF PASS** (27 checks passed; setup +50.4 ps at
-SS, hold +8.1 ps at FF) on its seventh pass: the RTL of commit 7c96bff, laid out from synthesis by `make signoff` on
-that commit and signed off at 7cbe1ad, which changed only records. The seventh pass carries the four mends made after
-the RTL freeze at 00d6b5e (record Seventh pass: four mends after the RTL freeze): `desc_down` against a receive reset,
-line release for 9,600-byte frames at full rate, the partition's ingress budget of max 350 ps, and a dropped frame's
-lines leaving the writer. The top's last complete pass, the fifth, is on the RTL before the mends and gives SIGNOFF FAIL
-(setup -3.9 ps at SS from `m_axis_tready`; lvs open on the tool's wells item). The top of the seventh pass, on the new
-partition's views and with the mended line release, was in its detailed route when this was written (global route:
-setup +1.9 ps, hold -21.1 ps before the ECO, 0 overflow); its ECO, final database and sign-off have not run, so no
-sign-off figure of the top below is of the current RTL.
+**The design is not signed off.** The channel partition gives **SIGNOFF PASS** (27 checks passed; setup +50.4 ps at SS,
+hold +8.1 ps at FF) on its seventh pass: the RTL of commit 7c96bff, laid out from synthesis by `make signoff` on that
+commit and signed off at 7cbe1ad, which changed only records. The seventh pass carries the four mends made after the RTL
+freeze at 00d6b5e (record Seventh pass: four mends after the RTL freeze): `desc_down` against a receive reset, line
+release for 9,600-byte frames at full rate, the partition's ingress budget of max 350 ps, and a dropped frame's lines
+leaving the writer. The top's last complete pass, the fifth, is on the RTL before the mends and gives SIGNOFF FAIL
+(setup -3.9 ps at SS from `m_axis_tready`; lvs open on the tool's wells item). The seventh pass was then built again
+from a clean checkout of 73c6bea on another machine: the partition repeated every figure and gave SIGNOFF PASS again, 28
+checks with its record compared. The top of that build routed with 0 router markers (setup -6.1 ps, hold -17.8 ps before
+the ECO). The ECO's func round left hold at -14.4 ps on egress registers behind `m_axis_tready`, which a new delay-cell
+fallback (commit 89dfa8c) took to -2.2 ps in a trial of the round. The routed database was then lost to a fault in the
+build's stage keys, mended at 1b0e20e, so the top's ECO, final database and sign-off on the current RTL have not run,
+and no sign-off figure of the top below is of the current RTL.
 
 ## Targets and results
 
@@ -41,7 +44,7 @@ partition's timing view and the SRAM's typical view and are estimates. "Seventh 
 | first beat after its tag is expected | at most 7 cycles | 7 cycles | unit simulation of the top, 59e2d95 |
 | single-beat packets back to back | no idle cycle | 0 idle cycles | bench `backpressure`, 7cbe1ad |
 | coverage, both levels | 90% of lines and branches | 100% and 100% (one unreachable arm excluded) | sign-off coverage, 7c96bff and 7cbe1ad |
-| sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed: setup +50.4 ps at SS, hold +8.1 ps at FF, drc, lvs (wells included) and ir (0.34%) pass; figures in runs/signoff.csv | partition seventh pass, 7c96bff, sign-off at 7cbe1ad |
+| sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (28 with the record compared on the clean-checkout build of 73c6bea, every figure the same): setup +50.4 ps at SS, hold +8.1 ps at FF, drc, lvs (wells included) and ir (0.34%) pass; figures in runs/signoff.csv | partition seventh pass, 7c96bff, sign-off at 7cbe1ad |
 | partition timing, flat over the partition | met | setup +50.4 ps at SS, hold +8.1 ps at FF in func; shift hold +9.5 ps at FF | own flat check, partition seventh pass |
 | partition size and utilization | about 20,000 cells, 58% starting | 17,945 synthesized, 21,316 final; 58.6% starting, 65.6% final | partition seventh pass |
 | ingress, partition alone | skew +-100 ps, spread 80 ps, insertion 350 ps; input delay max 350 ps | skew -40.6 to +8.8 ps at SS, -26.4 to -3.0 ps at FF; spread 8.9 ps; `rx_fclk` insertion 154.0 ps at SS; `rx_fclk` setup +204.4 ps at max 350 ps | own ingress and clock checks, partition seventh pass |
@@ -49,7 +52,7 @@ partition's timing view and the SRAM's typical view and are estimates. "Seventh 
 | SLVT share | at most 28% | partition 2.9% of cells, 2.1% of area; top 12.0% of cells, 9.4% of area | partition seventh pass; top fifth pass |
 | scan shift through every chain, random functional inputs | every chain flushed | partition: 4 chains, 4,859 of 4,859 scan flops read in place, 129 inputs random; top (fifth pass netlists): 36 chains, 11,217 of 11,217 read in place, 630 inputs random | partition seventh pass; top fifth pass, simulation of 4dd4677 |
 | sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: 27 groups pass; slack fails, setup -3.9 ps at SS at 10 endpoints (`m_axis_tready` to the egress select registers); lvs open on its wells item (pending row erdenet_bnd:lvs:wells) | top fifth pass, sign-off at 14ba6d1 |
-| top seventh pass, status at global route | met | `core_clk` setup +1.9 ps, hold -21.1 ps (TNS -4,367.5 ps), `ring_clk` hold +1.5 ps, 0 overflow, 45,456 cells, before the ECO; the fifth pass's global route read setup -26.8 ps | top seventh pass, global route, 7cbe1ad |
+| top seventh pass, status at global route and detailed route | met | global route: `core_clk` setup +1.9 ps, hold -21.1 ps (TNS -4,367.5 ps), `ring_clk` hold +1.5 ps, 0 overflow, 45,456 cells; detailed route: 0 router markers, setup -6.1 ps, hold -17.8 ps, before the ECO; the ECO's func round left hold -14.4 ps (egress), -2.2 ps in a trial of the round with the new fallback | top seventh pass, clean-checkout build of 73c6bea (record Seventh pass: four mends after the RTL freeze, section The pass again from a clean checkout) |
 | top timing, flat over the hierarchy | met | SS func **setup -3.1 ps**; FF func **hold -4.0 ps** (`m_axis_tready` to `u_egress.consumed`); FF shift **hold -21.1 ps** (scan flops' D pins, class 1 of the closure record) | own flat check, top fifth pass |
 | ingress, final top with the partitions | skew +-100 ps, spread 80 ps | **+68.7 to +186.3 ps at SS** on all eight channels, +21.7 to +73.1 ps at FF, spread 3.8 ps (the shift repair's buffers, class 1) | own ingress check, top fifth pass (the Erdenet-BND ingress report) |
 | `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 57.1 ps and 522.1 ps at SS, 62.1 ps and 365.9 ps at FF | own clock check, top fifth pass |
