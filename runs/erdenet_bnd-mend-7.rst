@@ -196,10 +196,40 @@ new round deleted the top's tree, global route and detailed route and began the 
 inputs had changed: the tree stage's key had been taken on the clean build before make had built the placed database, so
 it hashed a missing file and differed from every later key, and every later make would have run the top's back end again
 from the tree. The key now waits for the placed database and the partition's views, and a key whose input is missing
-stops (commit 1b0e20e). The tree and global route were run again on the same inputs.
+stops (commit 1b0e20e). The tree and global route were run again on the same inputs and gave the same status lines
+(setup +0.9 and +1.9 ps, hold -8.5 and -21.1 ps); their keys now equal the ones that a later make takes. The detailed
+route, ECO, final database and sign-off of this top were not run again before this was written.
+
+The ECO's detailed route of the trial's rounds (2,679 nets, in the trial's folder at 8 threads, beside the tree and
+global route and a CI check) left 6,873 violations after a first pass of about 43 min, then 1,466 and 1,401 after passes
+of about 17 min each, and was in its fourth pass when this was written, so the trial gives no routed figures. The route
+of the old rounds (2,642 nets, 12 threads) had stood at half its first pass after 11 min when it was stopped for the new
+fallback.
 
 Report excerpts
 ---------------
+
+Top status lines of the clean-checkout build of 73c6bea (STATUS.txt, ``core_clk`` and ``ring_clk`` only, setup and
+hold WNS and TNS in ps):
+
+::
+
+    grt      setup core_clk 1.9 0.0 ... ring_clk 3988.5 0.0  hold core_clk -21.1 -4367.5 ... ring_clk 1.5 0.0  overflow 0  cells 45456  time 1810 s
+    route    setup core_clk -6.1 -106.1 ... ring_clk 4081.2 0.0  hold core_clk -17.8 -307.4 ... ring_clk -8.9 -81.4  drc 0  cells 45456  time 4226 s
+
+The func round of that build, and its trial with the new fallback (logs 5_3_eco_func.log, selected lines):
+
+::
+
+    eco func: worst setup 0.3 ps, worst hold -14.4 ps after repair
+    eco: u_egress.g_group[4].valid$_DFF_P_/D HB1xp67_ASAP7_75t_R, hold -14.4 to -1.9 ps, setup 42.3 to 10.6 ps
+    eco: u_egress.g_group[4].select[2]$_DFF_P_/D BUFx2_ASAP7_75t_SL, hold -2.8 to 5.4 ps, setup 24.6 to 8.1 ps
+    eco: u_egress.g_group[4].valid$_DFF_P_/D hold -2.2 ps left, setup 11.3 ps: no delay cell fits
+    eco func: 50 delay cells at endpoints that repair_timing left
+    eco func: worst setup 0.3 ps, worst hold -2.2 ps after repair
+
+The partition of this build is the seventh pass's layout again (every status line equal), so its picture is
+``runs/pictures/bnd_channel-final-7.png``; the top reached no final database, so it has no new picture.
 
 Sign-off of the partition (its log, selected lines):
 
