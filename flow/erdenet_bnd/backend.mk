@@ -57,13 +57,15 @@ TOP_BE_STATUS = STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$
   $(foreach mode,func shift,STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_PARASITICS=$(4) CLOCK_MODE=$(mode) \
   CLOCK_FIGURES=$(TOP_BE_REPORTS)/clocks_$(1).txt $(call TOP_BE_RUN,flow/erdenet_bnd/stage_clocks.tcl,clocks_$(1)_$(mode)) &&) true
 
-.PHONY: cts-erdenet_bnd grt-erdenet_bnd route-erdenet_bnd eco-rounds-erdenet_bnd eco-erdenet_bnd final-erdenet_bnd
+.PHONY: cts-erdenet_bnd grt-erdenet_bnd route-erdenet_bnd eco-rounds-erdenet_bnd eco-erdenet_bnd eco-vt-erdenet_bnd \
+  final-erdenet_bnd
 
 cts-erdenet_bnd: $(TOP_BE_KEYS)/cts.done
 grt-erdenet_bnd: $(TOP_BE_KEYS)/grt.done
 route-erdenet_bnd: $(TOP_BE_KEYS)/route.done
 eco-rounds-erdenet_bnd: $(TOP_BE_KEYS)/eco_rounds.done
 eco-erdenet_bnd: $(TOP_BE_KEYS)/eco.done
+eco-vt-erdenet_bnd: $(TOP_BE_KEYS)/eco_vt.done
 final-erdenet_bnd: $(TOP_BE_KEYS)/final.done
 
 # clock tree, repair of func at both corners on the built tree, then shift's hold in a session of its own
@@ -113,7 +115,8 @@ TOP_BE_ECO = ECO_MODE=$(1) ECO_IN=$(2).odb ECO_OUT=$(3).odb ECO_SPEF=$(abspath $
   RUN_SCRIPT=$(CURDIR)/flow/erdenet_bnd/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_$(1)
 
 $(TOP_BE_KEYS)/eco_rounds.key: $(TOP_BE_KEYS)/route.key .top-force $(TOP_SHIFT_VIEWS_TARGET)
-	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco.tcl eco_clock.tcl clock_figures.tcl) flow/common/extract.tcl \
+	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco.tcl eco_budgets.tcl eco_clock.tcl clock_figures.tcl) \
+	  flow/common/extract.tcl \
 	  $(TOP_SHIFT_VIEWS),$(call top_be_settings,eco,fill))
 
 $(TOP_BE_KEYS)/eco_rounds.done: $(TOP_BE_KEYS)/eco_rounds.key $(TOP_BE_KEYS)/route.done $(TOP_SHIFT_VIEWS_TARGET) \
@@ -138,16 +141,37 @@ $(TOP_BE_KEYS)/eco.done: $(TOP_BE_KEYS)/eco.key $(TOP_BE_KEYS)/eco_rounds.done $
 	  cp $(TOP_BE_RESULTS)/5_1_grt.sdc $(TOP_BE_RESULTS)/5_3_eco.sdc && \
 	  $(call TOP_BE_STATUS,eco,5_3_eco.odb,5_3_eco.sdc,extraction,5_3_eco_shift.log 5_3_eco_func.log 5_3_eco_route.log))
 
+# threshold swaps on the routed database (flow/erdenet_bnd/eco_vt.tcl) for the misses that the ECO's route leaves, func
+# at both corners and then shift, on the parasitics extracted from the ECO's route. A swap keeps every wire.
+# mode, database in, database out
+TOP_BE_VT = VT_MODE=$(1) VT_IN=$(2).odb VT_OUT=$(3).odb VT_SPEF=$(abspath $(TOP_BE_RESULTS))/5_3_eco.spef \
+  $(TOP_BE_ORFS) $(if $(filter shift,$(1)),CHANNEL_ABSTRACT=$(TOP_SHIFT_VIEWS_DIR)) run \
+  RUN_SCRIPT=$(CURDIR)/flow/erdenet_bnd/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_$(1)
+
+$(TOP_BE_KEYS)/eco_vt.key: $(TOP_BE_KEYS)/eco.key .top-force
+	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco_vt.tcl eco_budgets.tcl clock_figures.tcl) \
+	  flow/common/extract.tcl,$(call top_be_settings,eco,fill))
+
+$(TOP_BE_KEYS)/eco_vt.done: $(TOP_BE_KEYS)/eco_vt.key $(TOP_BE_KEYS)/eco.done $(TOP_SHIFT_VIEWS_TARGET) \
+  $(call top_be_redo_if_missing,5_4_eco_vt.odb)
+	$(call top_be_stage,$(TOP_BE_RESULTS)/5_4_eco_vt.odb,\
+	  rm -f $(TOP_BE_RESULTS)/5_4_* $(TOP_BE_RESULTS)/6_* && \
+	  $(call TOP_BE_EXTRACT,5_3_eco) && \
+	  $(call TOP_BE_VT,func,5_3_eco,5_4_eco_vt_func) && \
+	  $(call TOP_BE_VT,shift,5_4_eco_vt_func,5_4_eco_vt) && \
+	  cp $(TOP_BE_RESULTS)/5_3_eco.sdc $(TOP_BE_RESULTS)/5_4_eco_vt.sdc && \
+	  $(call TOP_BE_STATUS,vt,5_4_eco_vt.odb,5_4_eco_vt.sdc,extraction,5_4_eco_vt_func.log 5_4_eco_vt_shift.log))
+
 # fill, the final database, DEF, netlist and SPEF (ORFS writes the database before it extracts), the GDS with the
 # partitions' merged in, a picture, and final.odb and final.gds beside the placed database for sign-off
-$(TOP_BE_KEYS)/final.key: $(TOP_BE_KEYS)/eco.key .top-force
+$(TOP_BE_KEYS)/final.key: $(TOP_BE_KEYS)/eco_vt.key .top-force
 	$(call top_be_key,$< $(CHANNEL_GDS) flow/common/fill.tcl flow/common/layout_image.py,$(call top_be_settings,fill,end))
 
-$(TOP_BE_KEYS)/final.done: $(TOP_BE_KEYS)/final.key $(TOP_BE_KEYS)/eco.done $(call top_be_redo_if_missing,6_final.gds)
+$(TOP_BE_KEYS)/final.done: $(TOP_BE_KEYS)/final.key $(TOP_BE_KEYS)/eco_vt.done $(call top_be_redo_if_missing,6_final.gds)
 	$(call top_be_stage,$(TOP_BE_RESULTS)/6_final.gds,\
 	  rm -f $(TOP_BE_RESULTS)/6_* && \
-	  FILL_IN=5_3_eco.odb FILL_OUT=6_1_fill.odb $(call TOP_BE_RUN,flow/common/fill.tcl,6_1_fill) && \
-	  cp $(TOP_BE_RESULTS)/5_3_eco.sdc $(TOP_BE_RESULTS)/6_1_fill.sdc && \
+	  FILL_IN=5_4_eco_vt.odb FILL_OUT=6_1_fill.odb $(call TOP_BE_RUN,flow/common/fill.tcl,6_1_fill) && \
+	  cp $(TOP_BE_RESULTS)/5_4_eco_vt.sdc $(TOP_BE_RESULTS)/6_1_fill.sdc && \
 	  $(TOP_BE_ORFS) do-6_report do-gds && \
 	  $(call TOP_BE_STATUS,final,6_final.odb,6_1_fill.sdc,extraction,6_1_fill.log 6_report.log) && \
 	  klayout -zz -r flow/common/layout_image.py -rd placed=$(TOP_BE_RESULTS)/6_final.def \

@@ -107,6 +107,18 @@ export ECO_EGRESS_HOLD_ALLOWANCE = 12
 # ps added to m_axis_tready's maximum delay for a setup repair ahead of the func round's hold repair
 # (flow/erdenet_bnd/eco.tcl gives the reason)
 export ECO_EGRESS_WIDEN = 40
+# Threshold swaps on the routed database after the ECO's route (flow/erdenet_bnd/eco_vt.tcl): endpoints under
+# VT_HOLD_FLOOR ps of hold (the rounds' floor, for the partitions' pins) get slower flavours on their paths while the
+# setup slack through each swapped cell stays at VT_SETUP_KEEP ps or more, and func endpoints under VT_SETUP_FLOOR ps
+# of setup get faster ones while the hold slack through each stays at VT_HOLD_FLOOR. The swaps are timed on the
+# extracted wires, which they keep, so the setup kept is smaller than the rounds' ECO_HOLD_SETUP_KEEP; the 2 ps floor
+# covers the fifth pass's gap between the top's ECO status and sign-off (-3.1 against -3.9 ps). VT_ROUNDS rounds of
+# at most VT_ENDPOINTS endpoints.
+export VT_HOLD_FLOOR = 6
+export VT_SETUP_KEEP = 2
+export VT_SETUP_FLOOR = 2
+export VT_ROUNDS = 4
+export VT_ENDPOINTS = 200
 # The clock round (flow/erdenet_bnd/eco_clock.tcl) takes as many delay buffers out of the chain ahead of the
 # partitions' core_clk trunk as bring the partitions' registers nearest the top's on the routed tree. On the routed
 # top of flow commit 802194a the partitions' registers came 80 ps late (flat skew 123.1 ps against the limit of 100),
