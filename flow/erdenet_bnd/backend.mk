@@ -57,14 +57,12 @@ TOP_BE_STATUS = STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$
   $(foreach mode,func shift,STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_PARASITICS=$(4) CLOCK_MODE=$(mode) \
   CLOCK_FIGURES=$(TOP_BE_REPORTS)/clocks_$(1).txt $(call TOP_BE_RUN,flow/erdenet_bnd/stage_clocks.tcl,clocks_$(1)_$(mode)) &&) true
 
-.PHONY: cts-erdenet_bnd grt-erdenet_bnd route-erdenet_bnd eco-rounds-erdenet_bnd eco-erdenet_bnd eco-vt-erdenet_bnd \
-  final-erdenet_bnd
+.PHONY: cts-erdenet_bnd grt-erdenet_bnd eco-rounds-erdenet_bnd route-erdenet_bnd eco-vt-erdenet_bnd final-erdenet_bnd
 
 cts-erdenet_bnd: $(TOP_BE_KEYS)/cts.done
 grt-erdenet_bnd: $(TOP_BE_KEYS)/grt.done
 route-erdenet_bnd: $(TOP_BE_KEYS)/route.done
 eco-rounds-erdenet_bnd: $(TOP_BE_KEYS)/eco_rounds.done
-eco-erdenet_bnd: $(TOP_BE_KEYS)/eco.done
 eco-vt-erdenet_bnd: $(TOP_BE_KEYS)/eco_vt.done
 final-erdenet_bnd: $(TOP_BE_KEYS)/final.done
 
@@ -93,73 +91,72 @@ $(TOP_BE_KEYS)/grt.done: $(TOP_BE_KEYS)/grt.key $(TOP_BE_KEYS)/cts.done $(call t
 	  rm -f $(TOP_BE_RESULTS)/5_* $(TOP_BE_RESULTS)/6_* && $(TOP_BE_ORFS) do-5_1_grt && \
 	  $(call TOP_BE_STATUS,grt,5_1_grt.odb,5_1_grt.sdc,global_routing,5_1_grt.log))
 
-$(TOP_BE_KEYS)/route.key: $(TOP_BE_KEYS)/grt.key .top-force
-	$(call top_be_key,$< flow/erdenet_bnd/pre_route.tcl,$(call top_be_settings,detailed route,eco))
-
-$(TOP_BE_KEYS)/route.done: $(TOP_BE_KEYS)/route.key $(TOP_BE_KEYS)/grt.done $(call top_be_redo_if_missing,5_2_route.odb)
-	$(call top_be_stage,$(TOP_BE_RESULTS)/5_2_route.odb,\
-	  rm -f $(TOP_BE_RESULTS)/5_2_* $(TOP_BE_RESULTS)/5_3_* $(TOP_BE_RESULTS)/6_* && $(TOP_BE_ORFS) do-5_2_route && \
-	  $(call TOP_BE_STATUS,route,5_2_route.odb,5_1_grt.sdc,extraction,5_2_route.log))
-
-# The ECO reads the routed database and its extracted parasitics, moves the partitions' core_clk pins (clock round),
-# repairs shift's hold, then func at both corners on the same parasitics, and saves the database with the touched nets
-# on global routes. One detailed route then routes what every round changed: a detailed route on the routed top
-# passes over the whole die and takes as long as its first route, most of it clearing the violations between the new
-# wires and the old. A round with nothing to repair copies its database.
+# The ECO runs on the global routes, ahead of the one detailed route: it moves the partitions' core_clk pins (clock
+# round), repairs shift's hold, then func at both corners, each round on the parasitics of the global routes with the
+# nets that it changes estimated from placement, and saves the database with the changed nets on new global routes.
+# A detailed route of a routed top passes over the whole die whatever the number of nets, and the ECO's own route
+# took as long as the first (the fifth pass: 1 h 29 min and 1 h 32 min), so the top is routed once, and the misses
+# that the route leaves against the rounds' estimates are repaired by threshold swaps, which keep every wire. Until
+# commit 033b78d the rounds ran on the routed database and flow/erdenet_bnd/eco_route.tcl and eco_route.sh routed
+# their nets; those scripts stay in the tree and no target runs them.
+# A round with nothing to repair copies its database.
 TOP_BE_EXTRACT = EXTRACT_IN=$(1).odb EXTRACT_SPEF=$(abspath $(TOP_BE_RESULTS))/$(1).spef \
   $(call TOP_BE_RUN,flow/common/extract.tcl,$(1)_extract)
 # mode, database in, database out, parasitics
 # The shift round reads the partition's shift views, on which its receive registers hang on its scan_clk pin.
 TOP_BE_ECO = ECO_MODE=$(1) ECO_IN=$(2).odb ECO_OUT=$(3).odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/$(4).spef \
   $(TOP_BE_ORFS) $(if $(filter shift,$(1)),CHANNEL_ABSTRACT=$(TOP_SHIFT_VIEWS_DIR)) run \
-  RUN_SCRIPT=$(CURDIR)/flow/erdenet_bnd/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_$(1)
+  RUN_SCRIPT=$(CURDIR)/flow/erdenet_bnd/eco.tcl RUN_LOG_NAME_STEM=5_1_eco_$(1)
 
-$(TOP_BE_KEYS)/eco_rounds.key: $(TOP_BE_KEYS)/route.key .top-force $(TOP_SHIFT_VIEWS_TARGET)
-	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco.tcl eco_budgets.tcl eco_clock.tcl clock_figures.tcl) \
-	  flow/common/extract.tcl \
-	  $(TOP_SHIFT_VIEWS),$(call top_be_settings,eco,fill))
+$(TOP_BE_KEYS)/eco_rounds.key: $(TOP_BE_KEYS)/grt.key .top-force $(TOP_SHIFT_VIEWS_TARGET)
+	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco.tcl eco_budgets.tcl eco_clock.tcl clock_figures.tcl \
+	  grt_parasitics.tcl) $(TOP_SHIFT_VIEWS),$(call top_be_settings,eco,fill))
 
-$(TOP_BE_KEYS)/eco_rounds.done: $(TOP_BE_KEYS)/eco_rounds.key $(TOP_BE_KEYS)/route.done $(TOP_SHIFT_VIEWS_TARGET) \
-  $(call top_be_redo_if_missing,5_3_eco_rounds.odb)
-	$(call top_be_stage,$(TOP_BE_RESULTS)/5_3_eco_rounds.odb,\
-	  rm -f $(TOP_BE_RESULTS)/5_3_* $(TOP_BE_RESULTS)/6_* && \
-	  $(call TOP_BE_EXTRACT,5_2_route) && \
-	  ECO_IN=5_2_route.odb ECO_OUT=5_3_eco_clock.odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/5_2_route.spef \
-	  $(call TOP_BE_RUN,flow/erdenet_bnd/eco_clock.tcl,5_3_eco_clock) && \
-	  $(call TOP_BE_ECO,shift,5_3_eco_clock,5_3_eco_shift,5_2_route) && \
-	  $(call TOP_BE_ECO,func,5_3_eco_shift,5_3_eco_rounds,5_2_route))
+$(TOP_BE_KEYS)/eco_rounds.done: $(TOP_BE_KEYS)/eco_rounds.key $(TOP_BE_KEYS)/grt.done $(TOP_SHIFT_VIEWS_TARGET) \
+  $(call top_be_redo_if_missing,5_1_eco_rounds.odb)
+	$(call top_be_stage,$(TOP_BE_RESULTS)/5_1_eco_rounds.odb,\
+	  rm -f $(TOP_BE_RESULTS)/5_1_eco* $(TOP_BE_RESULTS)/5_1_grt.spef $(TOP_BE_RESULTS)/5_2_* $(TOP_BE_RESULTS)/5_4_* \
+	    $(TOP_BE_RESULTS)/6_* && \
+	  GRT_IN=5_1_grt.odb GRT_SPEF=$(abspath $(TOP_BE_RESULTS))/5_1_grt.spef \
+	  $(call TOP_BE_RUN,flow/erdenet_bnd/grt_parasitics.tcl,5_1_grt_parasitics) && \
+	  ECO_IN=5_1_grt.odb ECO_OUT=5_1_eco_clock.odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/5_1_grt.spef \
+	  $(call TOP_BE_RUN,flow/erdenet_bnd/eco_clock.tcl,5_1_eco_clock) && \
+	  $(call TOP_BE_ECO,shift,5_1_eco_clock,5_1_eco_shift,5_1_grt) && \
+	  $(call TOP_BE_ECO,func,5_1_eco_shift,5_1_eco_rounds,5_1_grt) && \
+	  $(call TOP_BE_STATUS,eco,5_1_eco_rounds.odb,5_1_grt.sdc,global_routing,5_1_eco_clock.log 5_1_eco_shift.log \
+	    5_1_eco_func.log))
 
-$(TOP_BE_KEYS)/eco.key: $(TOP_BE_KEYS)/eco_rounds.key .top-force
-	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco_route.tcl eco_route.sh),)
+# detailed route of the rounds' database (flow/erdenet_bnd/route.tcl)
+$(TOP_BE_KEYS)/route.key: $(TOP_BE_KEYS)/eco_rounds.key .top-force
+	$(call top_be_key,$< flow/erdenet_bnd/route.tcl,$(call top_be_settings,detailed route,eco))
 
-$(TOP_BE_KEYS)/eco.done: $(TOP_BE_KEYS)/eco.key $(TOP_BE_KEYS)/eco_rounds.done $(call top_be_redo_if_missing,5_3_eco.odb)
-	$(call top_be_stage,$(TOP_BE_RESULTS)/5_3_eco.odb,\
-	  rm -f $(TOP_BE_RESULTS)/5_3_eco.* $(TOP_BE_RESULTS)/6_* && \
-	  ECO_IN=5_3_eco_rounds.odb ECO_OUT=5_3_eco.odb ECO_ROUTE_LOG=$(TOP_BE_LOGS)/5_3_eco_route.log \
-	  ECO_ROUTE_PINS=$(TOP_BE_REPORTS)/5_3_eco_route_pins.txt ECO_ROUTE_INPUT=$(TOP_BE_RESULTS)/5_3_eco_rounds.odb \
-	  flow/erdenet_bnd/eco_route.sh $(call TOP_BE_RUN,flow/erdenet_bnd/eco_route.tcl,5_3_eco_route) && \
-	  cp $(TOP_BE_RESULTS)/5_1_grt.sdc $(TOP_BE_RESULTS)/5_3_eco.sdc && \
-	  $(call TOP_BE_STATUS,eco,5_3_eco.odb,5_3_eco.sdc,extraction,5_3_eco_shift.log 5_3_eco_func.log 5_3_eco_route.log))
+$(TOP_BE_KEYS)/route.done: $(TOP_BE_KEYS)/route.key $(TOP_BE_KEYS)/eco_rounds.done \
+  $(call top_be_redo_if_missing,5_2_route.odb)
+	$(call top_be_stage,$(TOP_BE_RESULTS)/5_2_route.odb,\
+	  rm -f $(TOP_BE_RESULTS)/5_2_* $(TOP_BE_RESULTS)/5_4_* $(TOP_BE_RESULTS)/6_* && \
+	  ROUTE_IN=5_1_eco_rounds.odb ROUTE_OUT=5_2_route.odb $(call TOP_BE_RUN,flow/erdenet_bnd/route.tcl,5_2_route) && \
+	  $(call TOP_BE_STATUS,route,5_2_route.odb,5_1_grt.sdc,extraction,5_2_route.log))
 
-# threshold swaps on the routed database (flow/erdenet_bnd/eco_vt.tcl) for the misses that the ECO's route leaves, func
-# at both corners and then shift, on the parasitics extracted from the ECO's route. A swap keeps every wire.
+# threshold swaps on the routed database (flow/erdenet_bnd/eco_vt.tcl) for the misses that the route leaves against
+# the rounds' estimates, func at both corners and then shift, on the parasitics extracted from the route. A swap keeps
+# every wire.
 # mode, database in, database out
-TOP_BE_VT = VT_MODE=$(1) VT_IN=$(2).odb VT_OUT=$(3).odb VT_SPEF=$(abspath $(TOP_BE_RESULTS))/5_3_eco.spef \
+TOP_BE_VT = VT_MODE=$(1) VT_IN=$(2).odb VT_OUT=$(3).odb VT_SPEF=$(abspath $(TOP_BE_RESULTS))/5_2_route.spef \
   $(TOP_BE_ORFS) $(if $(filter shift,$(1)),CHANNEL_ABSTRACT=$(TOP_SHIFT_VIEWS_DIR)) run \
   RUN_SCRIPT=$(CURDIR)/flow/erdenet_bnd/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_$(1)
 
-$(TOP_BE_KEYS)/eco_vt.key: $(TOP_BE_KEYS)/eco.key .top-force
+$(TOP_BE_KEYS)/eco_vt.key: $(TOP_BE_KEYS)/route.key .top-force
 	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco_vt.tcl eco_budgets.tcl clock_figures.tcl) \
 	  flow/common/extract.tcl,$(call top_be_settings,eco,fill))
 
-$(TOP_BE_KEYS)/eco_vt.done: $(TOP_BE_KEYS)/eco_vt.key $(TOP_BE_KEYS)/eco.done $(TOP_SHIFT_VIEWS_TARGET) \
+$(TOP_BE_KEYS)/eco_vt.done: $(TOP_BE_KEYS)/eco_vt.key $(TOP_BE_KEYS)/route.done $(TOP_SHIFT_VIEWS_TARGET) \
   $(call top_be_redo_if_missing,5_4_eco_vt.odb)
 	$(call top_be_stage,$(TOP_BE_RESULTS)/5_4_eco_vt.odb,\
 	  rm -f $(TOP_BE_RESULTS)/5_4_* $(TOP_BE_RESULTS)/6_* && \
-	  $(call TOP_BE_EXTRACT,5_3_eco) && \
-	  $(call TOP_BE_VT,func,5_3_eco,5_4_eco_vt_func) && \
+	  $(call TOP_BE_EXTRACT,5_2_route) && \
+	  $(call TOP_BE_VT,func,5_2_route,5_4_eco_vt_func) && \
 	  $(call TOP_BE_VT,shift,5_4_eco_vt_func,5_4_eco_vt) && \
-	  cp $(TOP_BE_RESULTS)/5_3_eco.sdc $(TOP_BE_RESULTS)/5_4_eco_vt.sdc && \
+	  cp $(TOP_BE_RESULTS)/5_1_grt.sdc $(TOP_BE_RESULTS)/5_4_eco_vt.sdc && \
 	  $(call TOP_BE_STATUS,vt,5_4_eco_vt.odb,5_4_eco_vt.sdc,extraction,5_4_eco_vt_func.log 5_4_eco_vt_shift.log))
 
 # fill, the final database, DEF, netlist and SPEF (ORFS writes the database before it extracts), the GDS with the

@@ -84,15 +84,15 @@ export SRAM_CLOCK_ADVANCE = 30
 # The flow's repair of design and timing runs on the global routes, with the margins above.
 
 # detailed route
-# The router takes its layers from set_routing_layers (PRE_DETAIL_ROUTE_TCL), M2 to M7 like the global routes.
-export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
+# flow/erdenet_bnd/route.tcl routes the ECO rounds' database; the router takes its layers from set_routing_layers,
+# M2 to M7 like the global routes.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
 # eco
-# flow/erdenet_bnd/eco.tcl repairs what extraction of the routed database shows, func at both corners and then
-# shift's hold. A hold miss that repair_timing leaves gets a delay cell ahead of its pin: the first of these, longest
-# delay first, that leaves the pin ECO_HOLD_SETUP_KEEP ps of setup slack, timed with the cell in place. The 5 ps are
-# kept for the detailed route of the cell's new wires, which the round times on estimates.
+# flow/erdenet_bnd/eco.tcl repairs what the global routes' parasitics show, shift's hold and then func at both
+# corners. A hold miss that repair_timing leaves gets a delay cell ahead of its pin: the first of these, longest delay
+# first, that leaves the pin ECO_HOLD_SETUP_KEEP ps of setup slack, timed with the cell in place. The 5 ps are kept
+# for the detailed route, which the round times on estimates.
 export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
 export ECO_HOLD_SETUP_KEEP = 5
 # Slew and capacitance are repaired on the routed wires with these margins (%), with the ports that the func SDC holds

@@ -1,7 +1,8 @@
-# One ECO round on the routed database in one mode: timing on extracted parasitics at both corners, repair of what
-# fails, and global routes for the nets that the repair touched, which flow/erdenet_bnd/eco_route.tcl routes after the
-# last round. Run with ORFS 'make run', ECO_MODE (func or shift), ECO_IN and ECO_OUT (databases in the results
-# folder) and ECO_SPEF (extracted from the routed database).
+# One ECO round on the global-routed database in one mode: timing on the global routes' parasitics at both corners,
+# repair of what fails, and new global routes for the nets that the repair touched, which the top's one detailed route
+# (flow/erdenet_bnd/route.tcl) then routes with every other net. Run with ORFS 'make run', ECO_MODE (func or shift),
+# ECO_IN and ECO_OUT (databases in the results folder) and ECO_SPEF (flow/erdenet_bnd/grt_parasitics.tcl). Until
+# commit 033b78d the rounds ran on the routed database with extracted parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,8 +15,8 @@ proc read_parasitics {} {
   }
 }
 
-# constraints on the routed tree
-# The SPEF comes first so that the port budgets measure the routed tree, and again after the SDC's loads.
+# constraints on the built tree
+# The SPEF comes first so that the port budgets measure the tree on its global routes, and again after the SDC's loads.
 read_parasitics
 set ::clock_tree_built 1
 if {$mode eq "func"} {
@@ -27,30 +28,29 @@ if {$mode eq "func"} {
   set_false_path -from [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
-# Nets that the repair adds or changes have no extracted wires. They are estimated from placement, and every other net
-# keeps its extracted parasitics.
+# Nets that the repair adds or changes are not in the SPEF. They are estimated from placement, and every other net
+# keeps the parasitics of its global route.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 read_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 
-# nets changed since extraction
-# The SPEF holds the nets that the clock round joined (clock nets without wires) as they were before, without the
-# trunk's pin, and the nets whose pins an earlier round changed (marked eco_changed) likewise. They are estimated from
-# placement too. The nets beside changed cells keep their pins and their extracted parasitics.
+# nets changed since the SPEF was written
+# The SPEF holds the nets that the clock round joined and the nets whose pins an earlier round changed as they were
+# before; both are marked eco_changed and estimated from placement too. The nets beside changed cells keep their pins
+# and their parasitics.
 # est::estimate_parasitic_net leaves the nets' delays standing, so the delays are made invalid after it.
 set block [ord::get_db_block]
 set estimated 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-  if {[$net getSigType] ne "CLOCK" && [odb::dbBoolProperty_find $net eco_changed] eq "NULL"} continue
+  if {[$net getSigType] in {POWER GROUND} || [odb::dbBoolProperty_find $net eco_changed] eq "NULL"} continue
   set sta_net [sta::find_net [$net getName]]
   if {[$net getITermCount] + [$net getBTermCount] < 2 || $sta_net eq "NULL"} continue
   est::estimate_parasitic_net $sta_net
   incr estimated
 }
 sta::delays_invalid
-puts "eco $mode: $estimated nets changed since extraction estimated from placement"
+puts "eco $mode: $estimated nets changed since the SPEF estimated from placement"
 
 # clock networks of both modes
 # In func scan_clk is no clock, and slew repair once put a buffer on its branch to a clock mux whose new wire ran
@@ -151,7 +151,7 @@ puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps" $mode $setup_slac
 set hold_floor 6
 set repair_setup [expr {$mode eq "func" && $setup_slack < 0}]
 set repair_hold [expr {$hold_slack < $hold_floor}]
-# slew and capacitance on the routed wires, in the func round
+# slew and capacitance on the global routes, in the func round
 # A net that case analysis holds constant still has its slew judged at sign-off, but repair_design passes over it (an
 # INVx1 on the partition's scan_mode left 6 pins at 372 ps at SS). The ports that the func SDC holds at 0
 # (ECO_FUNC_ZERO_PORTS) are therefore free while slew and capacitance are counted and repaired, and held again for
@@ -371,13 +371,7 @@ foreach net [$block getNets] {
   }
   incr touched
 }
-# Nets beside the changed cells keep their wires. The router's stops on pins without an access point (DRT-1231), for
-# which the nets of every cell within 2 um of a changed cell in its row once went back to the router too, came from
-# kept wires that the router had cut on its box borders inside a pin, not from the changed cells:
-# flow/erdenet_bnd/eco_route.tcl routes such nets again. The fifth pass's rounds sent 5,456 such neighbour nets back
-# with 3,460 changed ones, 72% of their global routes' length, and all four stops came all the same. On the same
-# database with the neighbours' wires kept, the router's first pass left 10,535 violations instead of 21,077 and took
-# about as long (the first tenth of the die 3:56 against 4:11 at 4 threads).
-puts "eco $mode: $touched nets to route again"
+# The database has global routes only, so no net has wires to destroy here; the touched nets get new global routes.
+puts "eco $mode: $touched nets changed, routed globally again"
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

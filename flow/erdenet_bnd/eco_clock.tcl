@@ -1,19 +1,20 @@
 # Clock round of the ECO, ahead of the shift and func rounds. The tree stage set the partitions' core_clk pins from
-# estimated wires, and the routed tree can put the partitions' registers late against the top's own. Their lateness
-# is measured at SS on the routed parasitics, each partition's registers counted at its pin's arrival plus the middle
-# of the insertion in its timing view, and delay buffers come out of the chain ahead of the partitions' H-tree trunk,
-# the ones nearest the trunk first, as many as bring the lateness nearest zero. The partition's shift constraints take
-# scan_clk at its core_clk, ring_clk and scan_clk pins as one edge, so the ring_clk and scan_clk trunks then lose as
-# many of their own delay buffers as bring their pins' mean arrival at SS in shift nearest the core_clk pins' new one.
-# Each trunk's input joins the net ahead of the last buffer taken out, whose wires are destroyed and which the func
-# round's detailed route routes again. The taps of the egress registers then gain or lose delay buffers by the setup
-# and hold of the egress ports. Run with ORFS 'make run', ECO_IN and ECO_OUT (databases in the results folder) and
-# ECO_SPEF (extracted from ECO_IN).
+# estimated wires, and the tree on its global routes can put the partitions' registers late against the top's own.
+# Their lateness is measured at SS on the global routes' parasitics, each partition's registers counted at its pin's
+# arrival plus the middle of the insertion in its timing view, and delay buffers come out of the chain ahead of the
+# partitions' H-tree trunk, the ones nearest the trunk first, as many as bring the lateness nearest zero. The
+# partition's shift constraints take scan_clk at its core_clk, ring_clk and scan_clk pins as one edge, so the ring_clk
+# and scan_clk trunks then lose as many of their own delay buffers as bring their pins' mean arrival at SS in shift
+# nearest the core_clk pins' new one. Each trunk's input joins the net ahead of the last buffer taken out, which gets
+# a new global route and is marked eco_changed for the later rounds. The taps of the egress registers then gain or
+# lose delay buffers by the setup and hold of the egress ports. Run with ORFS 'make run', ECO_IN and ECO_OUT
+# (databases in the results folder) and ECO_SPEF (flow/erdenet_bnd/grt_parasitics.tcl). Until commit 033b78d the round
+# ran on the routed database with extracted parasitics.
 #
 # Arrivals are timed in shift, where one clock reaches every register. Each count is tried before the round commits
 # to one: the trunk's input joins the net ahead of the buffers taken out, which stay in the database cut off, the
-# joined net is estimated from placement while every other net keeps its extracted parasitics, and the pins' means
-# are timed again. The estimate from the arrival at the input of the last buffer taken out is logged beside it.
+# joined net is estimated from placement while every other net keeps the parasitics of its global route, and the pins'
+# means are timed again. The estimate from the arrival at the input of the last buffer taken out is logged beside it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -34,7 +35,7 @@ read_sdc $::env(TOP_SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-# nets that the round joins are estimated from placement, every other net keeps its extracted parasitics
+# nets that the round joins are estimated from placement, every other net keeps the parasitics of its global route
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 read_parasitics
@@ -562,6 +563,11 @@ if {[llength $egress_added]} {
   global_connect
 }
 global_route -end_incremental
+foreach net $joined {
+  if {[odb::dbBoolProperty_find $net eco_changed] eq "NULL"} {
+    odb::dbBoolProperty_create $net eco_changed 1
+  }
+}
 utl::info FLW 9277 "eco clock: $taken_out delay buffers taken out, [llength $egress_added] added at the egress taps"
 
 # the change timed, the joined nets on estimated wires (the connections above invalidated their delays)

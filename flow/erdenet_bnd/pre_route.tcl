@@ -1,2 +1,0 @@
-# routing layers, M2 to M7, as for the global routes
-source $::env(FASTROUTE_TCL)
