@@ -119,8 +119,10 @@ Behind the ``core_clk`` root:
   the top's registers by the middle of the partition's own insertion.
 * In ``shift`` delay buffers bring the partitions' ``ring_clk`` and ``scan_clk`` pins to the arrival of their
   ``core_clk`` pins (3 and 6 at the tree stage) and the top's ring registers to the mean of the top's registers (10).
-  On the routed top the ECO's clock round took 1, 1 and 2 delay buffers out of the ``core_clk``, ``ring_clk`` and
-  ``scan_clk`` trunks.
+  On the fifth pass's routed top the ECO's clock round took 1, 1 and 2 delay buffers out of the ``core_clk``,
+  ``ring_clk`` and ``scan_clk`` trunks. The round now runs on the global routes (commit 19a9eea); on the eighth pass
+  it kept every trunk buffer and added 2, 1 and 1 delay buffers ahead of north-strip taps 2, 3 and 5, which clock
+  registers that ``m_axis_tready`` reaches.
 
 ``rx_fclk{c}`` runs from its pin through one port buffer to partition *c*'s pin 5 um above it. The partition's clocks
 are described below.

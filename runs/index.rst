@@ -264,6 +264,18 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - partition sign-off drc passes; top 0 router markers
      - partition 21,316 cells; top 45,456 cells at detailed route
      - Seventh pass: four mends after the RTL freeze, section The pass again from a clean checkout
+   * - eighth pass, the top's ECO on the global routes
+     - both
+     - 19a9eea
+     - partition to sign-off (record compared); top through its ECO rounds on the global routes; its detailed route
+       started and not ended
+     - partition +49.9 (status), sign-off passes; top +0.5 after the rounds, -18.1 on the rounds' status line
+     - top -648.3 (rounds' status line)
+     - partition +8.1 (status); top -4.2 after the rounds, -10.0 on their status line
+     - 0 (global route, both levels)
+     - partition sign-off drc passes
+     - partition 21,316 cells
+     - Eighth pass: the top's ECO on the global routes
    * - mutants
      - both
      - 5ce3537

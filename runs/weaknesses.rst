@@ -26,9 +26,13 @@ Flow
 ----
 
 - A detailed route of the top passes over the whole die: 1 h 0 min at 12 threads for the sixth pass, 1 h 29 min for
-  the fifth. The ECO's detailed route does so too, whatever the number of nets: its first pass took 47 min at 4 threads
-  for 3,598 nets on the fifth pass's rounds, and 14 min at 12 threads for 2,955 on the sixth's (record Sixth pass: the
-  closure classes, class 4).
+  the fifth. The ECO therefore runs on the global routes ahead of the one route (commit 19a9eea); its old route on the
+  routed top took as long as the first whatever the number of nets (record Sixth pass: the closure classes, class 4).
+- The ECO's rounds time each net that they change on a placement estimate among the global routes' parasitics; on the
+  eighth pass the stage's status line read 18.6 ps less setup and 5.8 ps less hold than the rounds ended with. Only
+  threshold swaps, which add no cell, follow the route; they have not yet run on the top.
+- The threshold swaps (flow/erdenet_bnd/eco_vt.tcl) were tried only on the partition's global-route database, with
+  floors raised to make them act; on the top they are untried.
 - Fill puts 3.56 million single and half-site fillers into the top, which slows every check of its layout; the top's
   sign-off run took 1 h 36 min at ``-j 10`` on the fifth pass, its lvs group 72 min of it.
 - The ECO's egress allowances (15 ps setup, 12 ps hold) are fixed figures read on the fifth pass, not measured on the
@@ -38,14 +42,15 @@ Flow
   smallest step at the egress registers gave 8.0 to 8.2 ps of hold for 15.5 to 16.5 ps of setup (BUFx2 in SLVT), so a
   register whose setup slack, less 5 ps, is smaller than that is left: two in the trial of the seventh pass's func
   round (``u_egress.g_group[4].valid`` at hold -2.2 ps, ``g_group[8].valid`` at -1.5 ps, against the round's
-  allowances).
+  allowances), and five egress select registers in the eighth pass's round on the global routes (hold -4.2 to +4.8 ps
+  against the floor of 6 ps).
 - The repair at global route spends about a quarter of its ``repair_timing`` time on one hold endpoint,
   ``u_egress.consumed``, that it can't repair (fourth pass).
 - The tree stage balances branch means and leaves the registers of the cloned read-tree gates up to 43 ps after its
   target; the top's ring registers come 90 to 180 ps after the partitions' in ``func``, behind the delay buffers that
   align them in ``shift``.
-- The status line of each top stage times the flow's written SDC and routes global routing again; the ECO stage's
-  status line gives 0 s as its time.
+- The status line of each top stage times the flow's written SDC and routes global routing again; with the clock
+  figures of both modes it took 7 to 24 min a stage on the eighth pass, 55 min in all before the route.
 - A trial of the ECO rounds of commit b3b99e2 moved the ``core_clk`` and ``ring_clk`` pins 7.8 ps earlier at SS in the
   func round with no clock net changed; not explained.
 - The ECO scripts repeat two small pieces, legalizing with every other cell locked (three places) and taking delay

@@ -22,11 +22,15 @@ release for 9,600-byte frames at full rate, the partition's ingress budget of ma
 leaving the writer. The top's last complete pass, the fifth, is on the RTL before the mends and gives SIGNOFF FAIL
 (setup -3.9 ps at SS from `m_axis_tready`; lvs open on the tool's wells item). The seventh pass was then built again
 from a clean checkout of 73c6bea on another machine: the partition repeated every figure and gave SIGNOFF PASS again, 28
-checks with its record compared. The top of that build routed with 0 router markers (setup -6.1 ps, hold -17.8 ps before
-the ECO). The ECO's func round left hold at -14.4 ps on egress registers behind `m_axis_tready`, which a new delay-cell
-fallback (commit 89dfa8c) took to -2.2 ps in a trial of the round. The routed database was then lost to a fault in the
-build's stage keys, mended at 1b0e20e, so the top's ECO, final database and sign-off on the current RTL have not run,
-and no sign-off figure of the top below is of the current RTL.
+checks with its record compared. The top's back end has since been changed so that a build from a clean checkout can
+reach the top's sign-off: the ECO's rounds run on the global routes ahead of one detailed route (commit 19a9eea), and
+threshold swaps on the routed database repair what that route leaves (commit 033b78d), in place of the ECO's own
+detailed route, which passed over the whole die. The eighth pass, built from a clean checkout of 19a9eea, repeated the
+partition's sign-off (SIGNOFF PASS, 28 checks, record compared) and took the top through its ECO rounds (setup +0.5 ps,
+hold -4.2 ps on the rounds' estimates; -18.1 ps and -10.0 ps on the stage's status line); its detailed route had not
+ended when the pass's session landed. No sign-off figure of the top below is of the current RTL; the top's last finished
+layout is the fifth pass's (flow 997febf, ECO route 14ba6d1). The ECO's route scripts, `flow/erdenet_bnd/eco_route.tcl`
+and `eco_route.sh`, stay in the tree; no target runs them now, and they run in the flow of commit 033b78d.
 
 ## Targets and results
 
@@ -52,7 +56,8 @@ partition's timing view and the SRAM's typical view and are estimates. "Seventh 
 | SLVT share | at most 28% | partition 2.9% of cells, 2.1% of area; top 12.0% of cells, 9.4% of area | partition seventh pass; top fifth pass |
 | scan shift through every chain, random functional inputs | every chain flushed | partition: 4 chains, 4,859 of 4,859 scan flops read in place, 129 inputs random; top (fifth pass netlists): 36 chains, 11,217 of 11,217 read in place, 630 inputs random | partition seventh pass; top fifth pass, simulation of 4dd4677 |
 | sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: 27 groups pass; slack fails, setup -3.9 ps at SS at 10 endpoints (`m_axis_tready` to the egress select registers); lvs open on its wells item (pending row erdenet_bnd:lvs:wells) | top fifth pass, sign-off at 14ba6d1 |
-| top seventh pass, status at global route and detailed route | met | global route: `core_clk` setup +1.9 ps, hold -21.1 ps (TNS -4,367.5 ps), `ring_clk` hold +1.5 ps, 0 overflow, 45,456 cells; detailed route: 0 router markers, setup -6.1 ps, hold -17.8 ps, before the ECO; the ECO's func round left hold -14.4 ps (egress), -2.2 ps in a trial of the round with the new fallback | top seventh pass, clean-checkout build of 73c6bea (record Seventh pass: four mends after the RTL freeze, section The pass again from a clean checkout) |
+| top seventh pass, status at global route and detailed route | met | global route: `core_clk` setup +1.9 ps, hold -21.1 ps (TNS -4,367.5 ps), `ring_clk` hold +1.5 ps, 0 overflow, 45,456 cells; detailed route: 0 router markers, setup -6.1 ps, hold -17.8 ps, before the ECO | top seventh pass, clean-checkout build of 73c6bea (record Seventh pass: four mends after the RTL freeze, section The pass again from a clean checkout) |
+| top eighth pass, ECO rounds on the global routes | met | tree and global route equal to the seventh pass; after the rounds setup +0.5 ps, hold -4.2 ps on their estimates (five egress select registers fit no delay cell); the stage's status line reads setup -18.1 ps (TNS -648.3 ps), hold -10.0 ps; detailed route not ended | top eighth pass, 19a9eea (record Eighth pass: the top's ECO on the global routes) |
 | top timing, flat over the hierarchy | met | SS func **setup -3.1 ps**; FF func **hold -4.0 ps** (`m_axis_tready` to `u_egress.consumed`); FF shift **hold -21.1 ps** (scan flops' D pins, class 1 of the closure record) | own flat check, top fifth pass |
 | ingress, final top with the partitions | skew +-100 ps, spread 80 ps | **+68.7 to +186.3 ps at SS** on all eight channels, +21.7 to +73.1 ps at FF, spread 3.8 ps (the shift repair's buffers, class 1) | own ingress check, top fifth pass (the Erdenet-BND ingress report) |
 | `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 57.1 ps and 522.1 ps at SS, 62.1 ps and 365.9 ps at FF | own clock check, top fifth pass |
@@ -69,14 +74,16 @@ the shift simulation on random functional inputs; the channel partition from syn
 signed off, with its hand-off views and manifest (`make handoff-bnd_channel`) and its own checks; the project's own
 checks, each seen to fail on a bad input.
 
-Open, each with a row in `signoff/pending`: the top's layout and sign-off on the current RTL (top_signoff), its lvs
-wells item (reason `tool:`, not tried again since no top of this pass has a GDS yet), flat timing of the whole
-hierarchy (flat_timing) and the ingress at the top (ingress_skew), each last read on the fifth pass; the flow's own IR
-reading at the partition (ir_flow); the ECO's detailed route over the whole die (eco_route); and the wall time of
-`make signoff` from a clean checkout (wall_time).
+Open, each with a row in `signoff/pending`: the top's layout and sign-off on the current RTL (top_signoff: the
+eighth pass stopped in its detailed route, and the threshold swaps have not run on the top), its lvs wells item (reason
+`tool:`, not tried again since no top of the current RTL has a GDS yet), flat timing of the whole hierarchy
+(flat_timing) and the ingress at the top (ingress_skew), each last read on the fifth pass; the flow's own IR reading at
+the partition (ir_flow); the gap between the ECO rounds' estimates and the global routes (eco_estimates); and the wall
+time of `make signoff` from a clean checkout (wall_time).
 
 Known weaknesses, the longest of them (the full list is in the record Known weaknesses):
-- A detailed route of the top, and the ECO's route too, passes over the whole die whatever the number of nets.
+- The ECO's rounds time the nets that they change on placement estimates; on the eighth pass the stage's own status
+  line read 18.6 ps less setup than the rounds did.
 - Fill puts 3.56 million single and half-site fillers into the top, which slows every check of its layout.
 - The ECO's egress allowances are fixed figures read on the fifth pass, not measured on the database that they repair.
 - The scan chains are not balanced, and no capture cycle is timed or simulated.
@@ -96,7 +103,7 @@ needs the Debian package `rumur`.
 | `make abstract-bnd_channel` | the partition to GDS with its LEF and its slow, typical and fast timing views |
 | `make shift-views-bnd_channel` | the routed partition's slow and fast timing views in mode `shift`, which the top's ECO times in its shift round |
 | `make handoff-bnd_channel` | the partition's GDS, LEF, Liberty at slow, typical and fast in func and shift, netlist, SPEF, SDCs and manifest in `build/handoff` |
-| `make place-erdenet_bnd`, `make final-erdenet_bnd` | the top on the partition's abstract, through placement or to GDS, its ECO included (`make eco-rounds-erdenet_bnd` stops before the ECO's detailed route) |
+| `make place-erdenet_bnd`, `make final-erdenet_bnd` | the top on the partition's abstract, through placement or to GDS: tree, global route, the ECO's rounds on the global routes, one detailed route, threshold swaps on the routed database, fill and the final views (`make route-erdenet_bnd` stops after the detailed route) |
 | `make handoff-erdenet_bnd` | the same views of the top in `build/handoff` |
 | `make handoff-check`, `make handoff-check-fail` | the integrator's check of the hand-off: manifest, LEF against Liberty, and the top's worst setup and hold from the hand-off alone against its sign-off report (7 ps); and the check on bad copies |
 | `make scan-shift-bnd_channel`, `make scan-shift-erdenet_bnd` | the scan shift simulation of each level, every functional input random, with every scan flop of the level's own netlist read in place each cycle; `make scan-mutants-LEVEL` runs it on four faulted copies |
