@@ -378,8 +378,10 @@ signoff-top-steps: handoff-erdenet_bnd scan-shift-erdenet_bnd own-checks-erdenet
 signoff-run-bnd_channel: $(CHANNEL_KEYS)/abstract.done
 	$(SIGNOFF) run signoff/bnd_channel.toml --out $(CHANNEL_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
+# SIGNOFF_TOP_ARGS=--record writes the top's figures to runs/signoff.csv, for a top whose record is of an earlier pass
+SIGNOFF_TOP_ARGS ?=
 signoff-run-erdenet_bnd: final-erdenet_bnd
-	$(SIGNOFF) run signoff/erdenet_bnd.toml --out $(SIGNOFF_OUT)/erdenet_bnd -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/erdenet_bnd.toml --out $(SIGNOFF_OUT)/erdenet_bnd -j $(SIGNOFF_THREADS) $(SIGNOFF_TOP_ARGS)
 
 clean-bnd_channel:
 	rm -rf $(CHANNEL_STATUS_FILE) $(CHANNEL)/results/asap7/bnd_channel/$(CHANNEL_VARIANT) $(CHANNEL_LOGS) $(CHANNEL_KEYS) \

@@ -51,10 +51,12 @@ top_be_settings = $(shell sed -n '/^\# $(1)/,/^\# $(2)/p' $(TOP_CONFIG) | grep '
 
 # a line of figures in STATUS.txt, and the clock figures of the stage in both modes:
 # stage name, database, SDC, parasitics, logs
-TOP_BE_STATUS = STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$(4) \
+# At global route they time the global routes that the database holds, which the next stage takes on; until commit
+# 0aaa251 they routed every net globally again, three times a stage, which gave other routes than the database's.
+TOP_BE_STATUS = STAGE_ROUTES=database STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$(4) \
   STAGE_LOGS="$(addprefix $(TOP_BE_LOGS)/,$(5))" STATUS_FILE=$(TOP_BE_STATUS_FILE) \
   $(call TOP_BE_RUN,flow/common/report_stage.tcl,status_$(1)) && \
-  $(foreach mode,func shift,STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_PARASITICS=$(4) CLOCK_MODE=$(mode) \
+  $(foreach mode,func shift,STAGE_ROUTES=database STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_PARASITICS=$(4) CLOCK_MODE=$(mode) \
   CLOCK_FIGURES=$(TOP_BE_REPORTS)/clocks_$(1).txt $(call TOP_BE_RUN,flow/erdenet_bnd/stage_clocks.tcl,clocks_$(1)_$(mode)) &&) true
 
 .PHONY: cts-erdenet_bnd grt-erdenet_bnd eco-rounds-erdenet_bnd route-erdenet_bnd eco-vt-erdenet_bnd final-erdenet_bnd
@@ -94,6 +96,8 @@ $(TOP_BE_KEYS)/grt.done: $(TOP_BE_KEYS)/grt.key $(TOP_BE_KEYS)/cts.done $(call t
 # The ECO runs on the global routes, ahead of the one detailed route: it moves the partitions' core_clk pins (clock
 # round), repairs shift's hold, then func at both corners, each round on the parasitics of the global routes with the
 # nets that it changes estimated from placement, and saves the database with the changed nets on new global routes.
+# The shift and func rounds then run a second time on the parasitics of those new global routes, since the placement
+# estimates of the first pass's nets read up to 18.6 ps of setup better than their global routes (the eighth pass).
 # A detailed route of a routed top passes over the whole die whatever the number of nets, and the ECO's own route
 # took as long as the first (the fifth pass: 1 h 29 min and 1 h 32 min), so the top is routed once, and the misses
 # that the route leaves against the rounds' estimates are repaired by threshold swaps, which keep every wire. Until
@@ -102,15 +106,17 @@ $(TOP_BE_KEYS)/grt.done: $(TOP_BE_KEYS)/grt.key $(TOP_BE_KEYS)/cts.done $(call t
 # A round with nothing to repair copies its database.
 TOP_BE_EXTRACT = EXTRACT_IN=$(1).odb EXTRACT_SPEF=$(abspath $(TOP_BE_RESULTS))/$(1).spef \
   $(call TOP_BE_RUN,flow/common/extract.tcl,$(1)_extract)
-# mode, database in, database out, parasitics
-# The shift round reads the partition's shift views, on which its receive registers hang on its scan_clk pin.
+# mode, database in, database out, parasitics, pass (empty for the first, 2 for the second)
+# The shift round reads the partition's shift views, on which its receive registers hang on its scan_clk pin. The
+# second pass marks the nets that it changes under a name of its own (ECO_MARK in flow/erdenet_bnd/eco.tcl).
 TOP_BE_ECO = ECO_MODE=$(1) ECO_IN=$(2).odb ECO_OUT=$(3).odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/$(4).spef \
+  $(if $(5),ECO_MARK=eco_changed$(5)) \
   $(TOP_BE_ORFS) $(if $(filter shift,$(1)),CHANNEL_ABSTRACT=$(TOP_SHIFT_VIEWS_DIR)) run \
-  RUN_SCRIPT=$(CURDIR)/flow/erdenet_bnd/eco.tcl RUN_LOG_NAME_STEM=5_1_eco_$(1)
+  RUN_SCRIPT=$(CURDIR)/flow/erdenet_bnd/eco.tcl RUN_LOG_NAME_STEM=5_1_eco_$(1)$(5)
 
 $(TOP_BE_KEYS)/eco_rounds.key: $(TOP_BE_KEYS)/grt.key .top-force $(TOP_SHIFT_VIEWS_TARGET)
 	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco.tcl eco_budgets.tcl eco_clock.tcl clock_figures.tcl \
-	  grt_parasitics.tcl) $(TOP_SHIFT_VIEWS),$(call top_be_settings,eco,fill))
+	  grt_parasitics.tcl) $(TOP_SHIFT_VIEWS),$(call top_be_settings,eco,fill) two passes)
 
 $(TOP_BE_KEYS)/eco_rounds.done: $(TOP_BE_KEYS)/eco_rounds.key $(TOP_BE_KEYS)/grt.done $(TOP_SHIFT_VIEWS_TARGET) \
   $(call top_be_redo_if_missing,5_1_eco_rounds.odb)
@@ -122,9 +128,13 @@ $(TOP_BE_KEYS)/eco_rounds.done: $(TOP_BE_KEYS)/eco_rounds.key $(TOP_BE_KEYS)/grt
 	  ECO_IN=5_1_grt.odb ECO_OUT=5_1_eco_clock.odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/5_1_grt.spef \
 	  $(call TOP_BE_RUN,flow/erdenet_bnd/eco_clock.tcl,5_1_eco_clock) && \
 	  $(call TOP_BE_ECO,shift,5_1_eco_clock,5_1_eco_shift,5_1_grt) && \
-	  $(call TOP_BE_ECO,func,5_1_eco_shift,5_1_eco_rounds,5_1_grt) && \
+	  $(call TOP_BE_ECO,func,5_1_eco_shift,5_1_eco_func,5_1_grt) && \
+	  GRT_IN=5_1_eco_func.odb GRT_SPEF=$(abspath $(TOP_BE_RESULTS))/5_1_eco_func.spef \
+	  $(call TOP_BE_RUN,flow/erdenet_bnd/grt_parasitics.tcl,5_1_eco_func_parasitics) && \
+	  $(call TOP_BE_ECO,shift,5_1_eco_func,5_1_eco_shift2,5_1_eco_func,2) && \
+	  $(call TOP_BE_ECO,func,5_1_eco_shift2,5_1_eco_rounds,5_1_eco_func,2) && \
 	  $(call TOP_BE_STATUS,eco,5_1_eco_rounds.odb,5_1_grt.sdc,global_routing,5_1_eco_clock.log 5_1_eco_shift.log \
-	    5_1_eco_func.log))
+	    5_1_eco_func.log 5_1_eco_shift2.log 5_1_eco_func2.log))
 
 # detailed route of the rounds' database (flow/erdenet_bnd/route.tcl)
 $(TOP_BE_KEYS)/route.key: $(TOP_BE_KEYS)/eco_rounds.key .top-force

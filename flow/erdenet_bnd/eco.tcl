@@ -37,20 +37,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # nets changed since the SPEF was written
 # The SPEF holds the nets that the clock round joined and the nets whose pins an earlier round changed as they were
-# before; both are marked eco_changed and estimated from placement too. The nets beside changed cells keep their pins
-# and their parasitics.
+# before; both are marked with the property ECO_MARK (eco_changed unless named) and estimated from placement too. The
+# rounds of the second pass time a SPEF of the first pass's global routes, and mark and estimate only what they change
+# themselves, under a name of their own. The nets beside changed cells keep their pins and their parasitics.
 # est::estimate_parasitic_net leaves the nets' delays standing, so the delays are made invalid after it.
+set mark [expr {[info exists ::env(ECO_MARK)] ? $::env(ECO_MARK) : "eco_changed"}]
+# the delay cells of the hold fallback below, named apart in each pass
+set ::hold_prefix "eco_hold[string range $mark [string length eco_changed] end]_"
+
 set block [ord::get_db_block]
 set estimated 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [odb::dbBoolProperty_find $net eco_changed] eq "NULL"} continue
+  if {[$net getSigType] in {POWER GROUND} || [odb::dbBoolProperty_find $net $mark] eq "NULL"} continue
   set sta_net [sta::find_net [$net getName]]
   if {[$net getITermCount] + [$net getBTermCount] < 2 || $sta_net eq "NULL"} continue
   est::estimate_parasitic_net $sta_net
   incr estimated
 }
 sta::delays_invalid
-puts "eco $mode: $estimated nets changed since the SPEF estimated from placement"
+puts "eco $mode: $estimated nets changed since the SPEF ($mark) estimated from placement"
 
 # clock networks of both modes
 # In func scan_clk is no clock, and slew repair once put a buffer on its branch to a clock mux whose new wire ran
@@ -237,7 +242,7 @@ proc take_out_buffer {pin} {
       set inst [$iterm getInst]
     }
   }
-  if {$inst eq "" || ![string match eco_hold_* [$inst getName]]} {
+  if {$inst eq "" || ![string match "$::hold_prefix*" [$inst getName]]} {
     error "eco: no delay cell of this round drives [get_full_name $pin]"
   }
   set input ""
@@ -285,7 +290,7 @@ if {$repair_hold} {
       }
       set kept ""
       foreach cell $::env(ECO_HOLD_CELLS) {
-        set buffer eco_hold_$tried
+        set buffer $::hold_prefix$tried
         incr tried
         # a port or a pin that insert_buffer refuses is left and named
         if {[catch {insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $buffer \
@@ -366,8 +371,8 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {[odb::dbBoolProperty_find $net eco_changed] eq "NULL"} {
-    odb::dbBoolProperty_create $net eco_changed 1
+  if {[odb::dbBoolProperty_find $net $mark] eq "NULL"} {
+    odb::dbBoolProperty_create $net $mark 1
   }
   incr touched
 }

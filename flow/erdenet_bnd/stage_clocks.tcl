@@ -25,8 +25,16 @@ switch $::env(STAGE_PARASITICS) {
     estimate_parasitics -placement
   }
   global_routing {
+    # With STAGE_ROUTES set to database, the global routes that the database holds are timed, which the next stage
+    # routes in detail; otherwise every net is routed globally again.
     source $::env(FASTROUTE_TCL)
-    global_route -allow_congestion
+    if {[info exists ::env(STAGE_ROUTES)] && $::env(STAGE_ROUTES) eq "database"} {
+      if {![grt::have_routes]} {
+        error "status: $::env(STAGE_ODB) holds no global routes"
+      }
+    } else {
+      global_route -allow_congestion
+    }
     estimate_parasitics -global_routing
   }
   extraction {
