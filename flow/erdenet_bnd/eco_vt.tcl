@@ -116,6 +116,22 @@ proc cell_slack {name side} {
   return $slack
 }
 
+# an endpoint's slack on one side: a register or macro pin, or an output port, which get_pins does not find
+proc endpoint_slack {endpoint side} {
+  set pin [get_pins -quiet $endpoint]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $endpoint]
+  }
+  if {![llength $pin]} {
+    error "eco vt: endpoint $endpoint is neither a pin nor a port"
+  }
+  set paths [find_timing_paths -path_delay $side -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return inf
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 set swaps {}
 # tries one swap of a cell for an endpoint pin and keeps it if it passes: side is the slack repaired (min or max)
 proc try_swap {name endpoint side} {
@@ -135,11 +151,10 @@ proc try_swap {name endpoint side} {
   if {![llength $lib_cell]} {
     return 0
   }
-  set pin [get_pins $endpoint]
-  set before [get_property $pin slack_$side]
+  set before [endpoint_slack $endpoint $side]
   set other_before [cell_slack $name $other]
   replace_cell [get_cells $name] [lindex $lib_cell 0]
-  set after [get_property $pin slack_$side]
+  set after [endpoint_slack $endpoint $side]
   set other_after [cell_slack $name $other]
   if {[string is double -strict $after] && $after > $before \
     && ($other_after >= $floor || $other_after >= $other_before)} {
@@ -169,10 +184,10 @@ proc repair {side limit} {
     foreach entry $work {
       lassign $entry endpoint cells
       foreach name $cells {
-        if {[get_property [get_pins $endpoint] slack_$side] >= $limit} break
+        if {[endpoint_slack $endpoint $side] >= $limit} break
         incr round_swaps [try_swap $name $endpoint $side]
       }
-      set left [get_property [get_pins $endpoint] slack_$side]
+      set left [endpoint_slack $endpoint $side]
       if {$left < $limit} {
         puts [format "eco vt: %s %s slack %.1f ps left" $endpoint [expr {$side eq "min" ? "hold" : "setup"}] $left]
       }
