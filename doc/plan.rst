@@ -122,7 +122,9 @@ Behind the ``core_clk`` root:
   On the fifth pass's routed top the ECO's clock round took 1, 1 and 2 delay buffers out of the ``core_clk``,
   ``ring_clk`` and ``scan_clk`` trunks. The round now runs on the global routes (commit 19a9eea); on the eighth pass
   it kept every trunk buffer and added 2, 1 and 1 delay buffers ahead of north-strip taps 2, 3 and 5, which clock
-  registers that ``m_axis_tready`` reaches.
+  registers that ``m_axis_tready`` reaches, and did the same on the ninth pass. On the ninth pass's routed top the
+  partitions' ``scan_clk`` pins came +16.0 to +119.8 ps after their ``core_clk`` pins at SS, against +-80 ps, where
+  the global routes had put them 18.7 ps apart (run record Ninth pass: the ECO's rounds twice on the global routes).
 
 ``rx_fclk{c}`` runs from its pin through one port buffer to partition *c*'s pin 5 um above it. The partition's clocks
 are described below.

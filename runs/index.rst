@@ -276,6 +276,19 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - partition sign-off drc passes
      - partition 21,316 cells
      - Eighth pass: the top's ECO on the global routes
+   * - ninth pass, the ECO's rounds twice on the global routes
+     - both
+     - 91f6124, 89737c7
+     - partition to sign-off (record compared); top from synthesis to GDS, hand-off, scan shift, own checks and
+       sign-off
+     - partition +49.9 (status), sign-off passes; top +2.1 after the swaps (flat-reference budgets), -13.7 on the
+       final status line (flow SDC), -12.4 flat
+     - top -897.4 (final status line)
+     - partition +8.1 (status); top -15.3 (final status and flat, a scan input)
+     - 0 (global route, both levels)
+     - top 0 router markers
+     - partition 21,316 cells; top 46,193 cells
+     - Ninth pass: the ECO's rounds twice on the global routes
    * - mutants
      - both
      - 5ce3537

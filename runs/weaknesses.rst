@@ -28,11 +28,17 @@ Flow
 - A detailed route of the top passes over the whole die: 1 h 0 min at 12 threads for the sixth pass, 1 h 29 min for
   the fifth. The ECO therefore runs on the global routes ahead of the one route (commit 19a9eea); its old route on the
   routed top took as long as the first whatever the number of nets (record Sixth pass: the closure classes, class 4).
-- The ECO's rounds time each net that they change on a placement estimate among the global routes' parasitics; on the
-  eighth pass the stage's status line read 18.6 ps less setup and 5.8 ps less hold than the rounds ended with. Only
-  threshold swaps, which add no cell, follow the route; they have not yet run on the top.
-- The threshold swaps (flow/erdenet_bnd/eco_vt.tcl) were tried only on the partition's global-route database, with
-  floors raised to make them act; on the top they are untried.
+- The ECO's rounds time each net that they change on a placement estimate among the global routes' parasitics. A
+  second pass of the shift and func rounds on the first pass's global routes (commit 91f6124) closed that gap on the
+  ninth pass (setup +0.1 ps, hold +6.1 ps on its estimates; -4.6 ps and +9.1 ps on the database's own global routes),
+  but the detailed route still moved the worst setup to -16.9 ps on the flow SDC and the worst hold to -15.3 ps.
+- Only threshold swaps, which add no cell, follow the detailed route. On the ninth pass they took setup from -10.3 to
+  +2.1 ps against the flat-reference budgets, and could not reach the worst hold endpoint, a register's output wired
+  straight into the next register's scan input, whose capture clock the routed drop wire of column 3 delays.
+- A scan chain can join a register on the north clone of a clock gate to one on the south clone, whose taps reach
+  them through different wires, so that scan input's hold rests on the skew between the two sides of the SRAM row
+  (``u_read_tree.g_slice[6].g_level2[0].data[37]`` to ``data[36]`` on the ninth pass); the chains were not checked for
+  other such links.
 - Fill puts 3.56 million single and half-site fillers into the top, which slows every check of its layout; the top's
   sign-off run took 1 h 36 min at ``-j 10`` on the fifth pass, its lvs group 72 min of it.
 - The ECO's egress allowances (15 ps setup, 12 ps hold) are fixed figures read on the fifth pass, not measured on the

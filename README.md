@@ -5,10 +5,9 @@ Erdenet-BND is the packet bonding reassembler of a 400G bonding chip. It receive
 256 x 256 SRAMs, and sends the packets in sequence-tag order on one 512-bit AXI4-Stream egress. It is built in ASAP7 at
 1,062.5 MHz as eight hardened channel partitions (`bnd_channel`) under one top (`erdenet_bnd`).
 
-<img src="runs/pictures/erdenet_bnd-final-5.png" width="560" alt="final top of the fifth pass">
+<img src="runs/pictures/erdenet_bnd-final-9.png" width="560" alt="final top of the ninth pass">
 
-The picture is the final top of its fifth pass (680.1 x 309.1 um, flow 997febf, ECO route 14ba6d1), with its wiring
-and supply straps.
+The picture is the final top of its ninth pass (680.1 x 309.1 um, commit 89737c7), with its wiring and supply straps.
 
 <img src="runs/pictures/bnd_channel-final-7.png" width="180" alt="final partition of the seventh pass">
 
@@ -19,26 +18,27 @@ hold +8.1 ps at FF) on its seventh pass: the RTL of commit 7c96bff, laid out fro
 commit and signed off at 7cbe1ad, which changed only records. The seventh pass carries the four mends made after the RTL
 freeze at 00d6b5e (record Seventh pass: four mends after the RTL freeze): `desc_down` against a receive reset, line
 release for 9,600-byte frames at full rate, the partition's ingress budget of max 350 ps, and a dropped frame's lines
-leaving the writer. The top's last complete pass, the fifth, is on the RTL before the mends and gives SIGNOFF FAIL
-(setup -3.9 ps at SS from `m_axis_tready`; lvs open on the tool's wells item). The seventh pass was then built again
-from a clean checkout of 73c6bea on another machine: the partition repeated every figure and gave SIGNOFF PASS again, 28
-checks with its record compared. The top's back end has since been changed so that a build from a clean checkout can
-reach the top's sign-off: the ECO's rounds run on the global routes ahead of one detailed route (commit 19a9eea), and
-threshold swaps on the routed database repair what that route leaves (commit 033b78d), in place of the ECO's own
-detailed route, which passed over the whole die. The eighth pass, built from a clean checkout of 19a9eea, repeated the
-partition's sign-off (SIGNOFF PASS, 28 checks, record compared) and took the top through its ECO rounds (setup +0.5 ps,
-hold -4.2 ps on the rounds' estimates; -18.1 ps and -10.0 ps on the stage's status line); its detailed route had not
-ended when the pass's session landed. No sign-off figure of the top below is of the current RTL; the top's last finished
-layout is the fifth pass's (flow 997febf, ECO route 14ba6d1). The ECO's route scripts, `flow/erdenet_bnd/eco_route.tcl`
-and `eco_route.sh`, stay in the tree; no target runs them now, and they run in the flow of commit 033b78d.
+leaving the writer. The partition has since been built again from empty build folders on the eighth and ninth passes,
+each time with every figure repeated and SIGNOFF PASS with 28 checks, its record compared.
+
+The top's ninth pass is its first finished layout on the current RTL (record Ninth pass: the ECO's rounds twice on the
+global routes): synthesis to GDS on the flow of commit 89737c7, with the ECO's rounds run twice on the global routes,
+one detailed route (0 violations) and threshold swaps on the routed database. Its sign-off had not ended when this was written; 17 groups had passed, lvs (wells included) and drc among them, and its timing report at FF reads hold -15.3 ps, so it fails on slack. The project's own
+flat timing over the hierarchy reads **setup -12.4 ps** at SS (a partition's `desc_len` to the top's descriptor queue
+`g_head[5].u_queue.head[7]`) and **hold -15.3 ps** at FF (a scan input whose capture clock comes late through the
+routed drop wire of column 3). These misses are listed in `signoff/pending` (top_signoff, flat_timing). The fifth
+pass's layout (flow 997febf, ECO route 14ba6d1), on the RTL before the mends, is no longer the top's last layout. The
+ECO's route scripts, `flow/erdenet_bnd/eco_route.tcl` and `eco_route.sh`, stay in the tree; no target runs them now,
+and they run in the flow of commit 033b78d.
 
 ## Targets and results
 
 Each figure names the run and commit that made it; the records are in `runs/`. Figures of the top rest on the
 partition's timing view and the SRAM's typical view and are estimates. "Seventh pass" is the partition of commit
-7c96bff (record Seventh pass: four mends after the RTL freeze); "fifth pass" is the top of flow 997febf and ECO route
-14ba6d1, on an earlier partition and the RTL before the mends. Bench figures are from sign-off's bench group at
-7cbe1ad.
+7c96bff (record Seventh pass: four mends after the RTL freeze); "ninth pass" is the top of commit 89737c7 on the
+current RTL and that partition (record Ninth pass: the ECO's rounds twice on the global routes); "fifth pass" is the
+top of flow 997febf and ECO route 14ba6d1, on an earlier partition and the RTL before the mends. Bench figures are from
+sign-off's bench group at 7cbe1ad.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
@@ -53,16 +53,16 @@ partition's timing view and the SRAM's typical view and are estimates. "Seventh 
 | partition size and utilization | about 20,000 cells, 58% starting | 17,945 synthesized, 21,316 final; 58.6% starting, 65.6% final | partition seventh pass |
 | ingress, partition alone | skew +-100 ps, spread 80 ps, insertion 350 ps; input delay max 350 ps | skew -40.6 to +8.8 ps at SS, -26.4 to -3.0 ps at FF; spread 8.9 ps; `rx_fclk` insertion 154.0 ps at SS; `rx_fclk` setup +204.4 ps at max 350 ps | own ingress and clock checks, partition seventh pass |
 | `core_clk` skew and insertion inside the partition | at most 100 ps and 595 ps (whole hierarchy) | 26.2 ps, 222.3 ps at SS | own clock check, partition seventh pass |
-| SLVT share | at most 28% | partition 2.9% of cells, 2.1% of area; top 12.0% of cells, 9.4% of area | partition seventh pass; top fifth pass |
-| scan shift through every chain, random functional inputs | every chain flushed | partition: 4 chains, 4,859 of 4,859 scan flops read in place, 129 inputs random; top (fifth pass netlists): 36 chains, 11,217 of 11,217 read in place, 630 inputs random | partition seventh pass; top fifth pass, simulation of 4dd4677 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: 27 groups pass; slack fails, setup -3.9 ps at SS at 10 endpoints (`m_axis_tready` to the egress select registers); lvs open on its wells item (pending row erdenet_bnd:lvs:wells) | top fifth pass, sign-off at 14ba6d1 |
+| SLVT share | at most 28% | partition 2.9% of cells, 2.1% of area; top 13.5% of cells, 10.2% of area | partition seventh pass; top ninth pass |
+| scan shift through every chain, random functional inputs | every chain flushed | partition: 4 chains, 4,859 of 4,859 scan flops read in place, 129 inputs random; top (ninth pass netlists): 36 chains, 11,201 of 11,201 read in place, 630 inputs random, 2,992 cycles | partition seventh pass; top ninth pass |
+| sign-off, top | SIGNOFF PASS | **fails** on slack: sign-off's timing report reads hold -15.3 ps at FF (a scan input of `u_read_tree`); 17 groups had passed when this was written, lvs (its wells item included) and drc among them; the run had not ended | top ninth pass, commit 89737c7 |
 | top seventh pass, status at global route and detailed route | met | global route: `core_clk` setup +1.9 ps, hold -21.1 ps (TNS -4,367.5 ps), `ring_clk` hold +1.5 ps, 0 overflow, 45,456 cells; detailed route: 0 router markers, setup -6.1 ps, hold -17.8 ps, before the ECO | top seventh pass, clean-checkout build of 73c6bea (record Seventh pass: four mends after the RTL freeze, section The pass again from a clean checkout) |
-| top eighth pass, ECO rounds on the global routes | met | tree and global route equal to the seventh pass; after the rounds setup +0.5 ps, hold -4.2 ps on their estimates (five egress select registers fit no delay cell); the stage's status line reads setup -18.1 ps (TNS -648.3 ps), hold -10.0 ps; detailed route not ended | top eighth pass, 19a9eea (record Eighth pass: the top's ECO on the global routes) |
-| top timing, flat over the hierarchy | met | SS func **setup -3.1 ps**; FF func **hold -4.0 ps** (`m_axis_tready` to `u_egress.consumed`); FF shift **hold -21.1 ps** (scan flops' D pins, class 1 of the closure record) | own flat check, top fifth pass |
-| ingress, final top with the partitions | skew +-100 ps, spread 80 ps | **+68.7 to +186.3 ps at SS** on all eight channels, +21.7 to +73.1 ps at FF, spread 3.8 ps (the shift repair's buffers, class 1) | own ingress check, top fifth pass (the Erdenet-BND ingress report) |
-| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | 57.1 ps and 522.1 ps at SS, 62.1 ps and 365.9 ps at FF | own clock check, top fifth pass |
-| a partition's `ring_clk` and `scan_clk` pins against its `core_clk` pin in shift | within +-80 ps, early against late | `u_chan0` -61.9 to +18.9 ps at SS, -48.1 to +6.5 ps at FF | own clock check in shift, top fifth pass, check of 4dd4677 |
-| top size | plan: about 30,500 synthesized, 48,000 placed | 30,551 synthesized, 46,210 routed, 47,958 after the ECO | top fifth pass (Erdenet-BND plan as built, section Sizes) |
+| top ninth pass, from global route to the final database | met | global route, on its own routes: setup -1.3 ps, hold -15.3 ps; ECO rounds, second pass: setup +0.1 ps, hold +6.1 ps on their estimates, -4.6 ps and +9.1 ps on the database's global routes; detailed route 0 violations, setup -16.9 ps, hold -15.3 ps (flow SDC); threshold swaps: setup +2.1 ps against the flat-reference budgets, hold -15.3 ps; 46,193 cells | top ninth pass, 89737c7 (record Ninth pass: the ECO's rounds twice on the global routes) |
+| top timing, flat over the hierarchy | met | SS func **setup -12.4 ps** (1 endpoint: `u_chan5` `desc_len[4]` to `g_head[5].u_queue.head[7]`); FF func and FF shift **hold -15.3 ps** (2 endpoints, scan inputs of `u_read_tree`; worst `g_slice[6].g_level2[0].data[36]`); SS func hold +28.7 ps, SS shift met | own flat check, top ninth pass |
+| ingress, final top with the partitions | skew +-100 ps, spread 80 ps | -22.6 to +30.7 ps at SS, -14.4 to +8.7 ps at FF on all eight channels, spread 8.9 ps at SS | own ingress check, top ninth pass (the Erdenet-BND ingress report) |
+| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | **skew 112.4 ps** and insertion 548.5 ps at SS (skew from `u_read_tree.g_slice[3]` to `g_slice[6]` registers); 99.9 ps and 388.1 ps at FF | own clock check, top ninth pass |
+| a partition's `ring_clk` and `scan_clk` pins against its `core_clk` pin in shift | within +-80 ps, early against late | `ring_clk` pins -43.7 to +46.6 ps at SS; **`scan_clk` pins +16.0 to +119.8 ps at SS** on all eight partitions, +18.9 to +92.8 ps at FF (six fail) | own clock check in shift, top ninth pass |
+| top size | plan: about 30,500 synthesized, 48,000 placed | 30,524 synthesized (the flow's count), 45,456 at global route, 46,193 final (the flow's count with the 24 macros) | top ninth pass |
 | static IR drop | 1% partition, 2% top | sign-off's ir group passes both levels: partition 0.34% (seventh pass), top 1.01% on `VDD`, 0.37% on `VSS` (fifth pass); the flow's own report reads 2.63% at the top, which its own grid model gives as 1.12% with sign-off's workload currents at SS (record Sixth pass: the closure classes, class 7), and 1.43% at the partition (third route; pending row ir_flow) | partition seventh pass; top fifth pass; partition third route |
 
 ## What is closed and what is open
@@ -71,19 +71,23 @@ Closed: the specification, interface, plan, integration and review documents; th
 levels (frozen at 00d6b5e, then changed only by the seventh pass's four mends); the self-checking bench, mutants and
 coverage; the four-state reset check; the constraints of both levels in both modes, with the shift exceptions backed by
 the shift simulation on random functional inputs; the channel partition from synthesis to GDS on the current RTL,
-signed off, with its hand-off views and manifest (`make handoff-bnd_channel`) and its own checks; the project's own
-checks, each seen to fail on a bad input.
+signed off, with its hand-off views and manifest (`make handoff-bnd_channel`) and its own checks; the top from
+synthesis to GDS on the current RTL (ninth pass), with its hand-off views, scan shift (36 chains), ingress report, cell
+mix and well taps passing; the project's own checks, each seen to fail on a bad input.
 
-Open, each with a row in `signoff/pending`: the top's layout and sign-off on the current RTL (top_signoff: the
-eighth pass stopped in its detailed route, and the threshold swaps have not run on the top), its lvs wells item (reason
-`tool:`, not tried again since no top of the current RTL has a GDS yet), flat timing of the whole hierarchy
-(flat_timing) and the ingress at the top (ingress_skew), each last read on the fifth pass; the flow's own IR reading at
-the partition (ir_flow); the gap between the ECO rounds' estimates and the global routes (eco_estimates); and the wall
-time of `make signoff` from a clean checkout (wall_time).
+Open, each with a row in `signoff/pending`: the top's sign-off (top_signoff: the ninth pass fails on slack, hold -15.3 ps at FF); flat timing of
+the whole hierarchy (flat_timing: setup -12.4 ps at SS, hold -15.3 ps at FF at two scan inputs); the top's `core_clk`
+skew at SS (clock_skew: 112.4 ps against 100 ps); the partitions' `scan_clk` pins in shift (shift_clock_pins: up to
++119.8 ps from their `core_clk` pins against +-80 ps); the flow's own IR reading at the partition (ir_flow); the gap
+between the ECO rounds' estimates and the detailed route (eco_estimates); and the wall time of `make signoff` from a
+clean checkout (wall_time). The top's lvs wells item, open under reason `tool:` since the third pass, was tried again
+on the ninth pass's GDS and passes with signoff 1.6d; its row was removed. The ingress at the top now passes (-22.6 to
++30.7 ps at SS); its row was removed.
 
 Known weaknesses, the longest of them (the full list is in the record Known weaknesses):
-- The ECO's rounds time the nets that they change on placement estimates; on the eighth pass the stage's own status
-  line read 18.6 ps less setup than the rounds did.
+- Only threshold swaps, which add no cell, follow the top's detailed route; the route moved the worst setup by 12 ps
+  and the worst hold by 24 ps from the ECO rounds' figures on the global routes (ninth pass), and the clock round's
+  balance of the partitions' clock pins by up to 52 ps.
 - Fill puts 3.56 million single and half-site fillers into the top, which slows every check of its layout.
 - The ECO's egress allowances are fixed figures read on the fifth pass, not measured on the database that they repair.
 - The scan chains are not balanced, and no capture cycle is timed or simulated.
