@@ -174,7 +174,21 @@ Sign-off of the top
 ``signoff run signoff/erdenet_bnd.toml -j 10 --record``, inside ``make signoff``, from 06:28. When this was written the run had not ended: lock, size, design, structure, coverage, equiv, bench,
 gatesim, mutants, rtl, placement, grid, crossings, lvs, drc, power and macros had passed (antenna, frozen and rebuilt
 not applicable), and its timing report of mode ``func`` at FF read hold **-15.3** at the scan input of
-``u_read_tree.g_slice[6].g_level2[0].data[36]``, as flat timing does, so the slack group fails.
+``u_read_tree.g_slice[6].g_level2[0].data[36]``, as flat timing does, so the slack group fails. At 07:58 two more groups had failed:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 5296 s
+         fail slew/func/SS: 6 pins over; worst u_sequencer.delay_tag[25]$_DFF_P_/D 0.3634 ns (at most 0.32),
+              u_read_tree.g_slice[6].g_level1[3].data[47]$_DFF_P_/D 0.3515 ns (at most 0.32)
+         fail slew/func/TT: 1 pins over (and the same in shift)
+   FAIL  slack        40 of 42 items passed, 5298 s
+         fail hold/func/FF: -0.01527 ns, ...data[37]$_DFF_P_/QN to ...data[36]$_DFF_P_/SI; 2 of 27871 endpoints miss
+         fail hold/shift/FF: -0.01527 ns, the same path; 2 of 16093 endpoints miss
+
+Setup passes in both modes at every corner on the partition's timing views (the flat check reads -12.4 at one
+endpoint), and parasitics and corners pass. The slew misses are new: the detailed route left 6 data pins over the
+320 ps limit at SS, which no repair after the route looks at (the swaps judge slack only).
 
 The lvs group passes, its wells item included, with the note that nothing fails under the pending row
 ``erdenet_bnd:lvs:wells``, open under reason ``tool:`` since the third pass; the row is removed. The drc group passes
