@@ -428,13 +428,13 @@ partitions on their own netlists and parasitics.
 Sign-off state
 --------------
 
-The partition ``bnd_channel`` is signed off: **SIGNOFF PASS** with 28 checks passed on its sixth pass (commit
-192ad85), rebuilt from its floorplan with the new shift constraints, RVT taps and the delay cells on its receive data:
-setup +28.5 ps and hold +6.5 ps. Its third route had passed with 26 checks (setup +34.1 ps, hold +6.5 ps).
+The partition ``bnd_channel`` is signed off: **SIGNOFF PASS** on its seventh pass (commit 7c96bff, signed off at
+7cbe1ad), setup +50.4 ps at SS and hold +8.1 ps at FF, rebuilt from empty build folders on the eighth and ninth passes
+with every figure repeated (28 checks, the record compared).
 
-The top ``erdenet_bnd`` is **not signed off**. Its sign-off run on the top fifth pass gives SIGNOFF FAIL with 27 groups
-passing, among them drc (on 428 of the die's 2,139 windows), ir, routing, clocks, sdc, exceptions and constrained. The
-items that stand open in the project's list of misses are these:
+The top ``erdenet_bnd`` is **not signed off**. Its last finished layout is the ninth pass (flow commit 89737c7, on the
+current RTL). Its sign-off, run to its end, gives SIGNOFF FAIL on four groups, and every failing item stands open in the
+project's list of misses under its sign-off name:
 
 .. list-table::
    :header-rows: 1
@@ -442,29 +442,24 @@ items that stand open in the project's list of misses are these:
    * - item
      - figure
      - run
-   * - top sign-off, slack
-     - setup -3.9 ps at SS in ``func`` at 10 of 27,928 endpoints, ``m_axis_tready`` to the egress group select
-       registers, on the partition's timing views (estimate); hold +1.6 ps
-     - top fifth pass
-   * - top sign-off, lvs wells
-     - 1,576 n-wells inside the partitions reach no tap in the tool's count, which takes taps from the top's database
-       alone; the project's own check of the merged GDS finds every one of the 6,584 n-wells tapped
-     - top fifth pass
-   * - flat timing
-     - setup -3.1 ps at SS on 7 endpoints (``u_merge.expected[6]`` to ``u_sequencer.packet_left[2]``); hold -4.0 ps at
-       FF in ``func`` (``m_axis_tready`` to ``u_egress.consumed``); hold -21.1 ps at FF in ``shift`` on 33 endpoints
-       inside the partitions, between registers on their ``ring_clk`` and ``core_clk`` pins
-     - top fifth pass
-   * - ingress skew
-     - the bits' skew spans +68.7 to +186.3 ps at SS, over ±100 ps on all eight channels, from hold buffers in the
-       receive data paths; +21.7 to +73.1 ps at FF; capture spread 3.8 ps
-     - top fifth pass
-   * - size plan
-     - the top has 47,958 cells against the plan's 14,000; the plan as built, section Sizes, gives the corrected
-       estimate
-     - top fifth pass
+   * - slack, hold at FF in ``func`` and ``shift``
+     - -15.3 ps at 2 scan inputs of ``u_read_tree`` (``g_slice[6].g_level2[0].data[36]``), launched behind the north
+       clone of a clock gate and captured behind the south one of the same column; setup passes
+     - top ninth pass
+   * - electrical, data-pin slew
+     - 6 pins over 320 ps at SS (worst ``u_sequencer.delay_tag[25]`` 363.4 ps) and 1 at TT, in both modes
+     - top ninth pass
+   * - clocks, port skew and clock-pin slew
+     - one of 1,279 port registers 48.9 ps from the mean at SS (49.2 ps at TT) against 47.1 ps; 44 of 11,213 register
+       clock pins over 60 ps at TT (worst 85.0 ps); two more items printed as a count only
+     - top ninth pass
+   * - record
+     - the record holds the fifth pass's top: cell area 8,366.2 against 8,553.2 um2, 12,913 excepted endpoints and 19
+       exceptions against 226 and 16, the difference being the shift constraints' three later exceptions
+     - top ninth pass
 
-The flow's own IR reading of the partition (1.43%, see `Power`_) is above the partition's share, while sign-off's
-reading passes; at the top the flow's higher reading comes from its default activity (see `Power`_).
-Scan shift through all 36 chains, the whole hierarchy's clock trees, the SLVT share and the well taps pass on the top
-fifth pass.
+The project's own checks add: flat timing over the hierarchy, setup -12.4 ps at SS at one endpoint and the same hold
+miss at FF; ``core_clk`` skew 112.4 ps at SS against 100 ps; the partitions' ``scan_clk`` pins in shift +16.0 to
++119.8 ps from their ``core_clk`` pins against ±80 ps. The ingress at the top (-22.6 to +30.7 ps at SS), scan shift
+through all 36 chains, the SLVT share (13.5%) and the well taps pass on the top ninth pass. The flow's own IR reading
+of the partition (1.43%, see `Power`_) is above the partition's share, while sign-off's reading passes.

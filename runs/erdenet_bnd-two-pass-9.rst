@@ -194,6 +194,46 @@ The lvs group passes, its wells item included, with the note that nothing fails 
 ``erdenet_bnd:lvs:wells``, open under reason ``tool:`` since the third pass; the row is removed. The drc group passes
 (428 of 2,139 windows), as do grid, crossings, placement, power and macros.
 
+The run to its end
+~~~~~~~~~~~~~~~~~~
+
+The run above was stopped with the session before its verdict. A sign-off of commit debd570 (the same flow, records
+changed only) from a clean checkout, run to its end on two machines with the same figures, printed **SIGNOFF FAIL**
+with these items (figures in ns as sign-off prints them):
+
+.. code-block:: text
+
+   electrical:slew/func/SS: 6 pins over; worst u_sequencer.delay_tag[25]$_DFF_P_/D 0.3634 ns (at most 0.32),
+       u_read_tree.g_slice[6].g_level1[3].data[47]$_DFF_P_/D 0.3515 ns (at most 0.32)
+   electrical:slew/func/TT: 1 pins over; worst u_sequencer.delay_tag[25]$_DFF_P_/D 0.3249 ns (at most 0.32)
+   electrical:slew/shift/SS: 6 pins over; the same two pins first
+   electrical: 1 more items fail
+   record:cell_area_um2: 8366.2, recorded as 8553.2 (within 171)
+   record:excepted_endpoints: 12913, recorded as 226 (within 0.02)
+   record:exceptions: 19, recorded as 16 (within 0.02)
+   slack:hold/func/FF: -0.01527 ns, ...g_slice[6].g_level2[0].data[37]$_DFF_P_/QN to ...data[36]$_DFF_P_/SI;
+       2 of 27871 endpoints miss, by 0.01774 ns in all
+   slack:hold/shift/FF: -0.01527 ns, the same path; 2 of 16093 endpoints miss, by 0.01774 ns in all
+   clocks:port_skew/func/SS/core_clk: 0.048886 ns (at most 0.047059),
+       u_read_tree.g_slice[2].g_level2[1].data[33]$_DFF_P_/CLK at 0.4955, mean 0.4466; 1 of 1279 port registers over
+   clocks:slew/func/TT: 84.962 ps (at most 60), u_read_tree.level1_valid[1][4]$_SDFF_PP0_/CLK; 44 of 11213 pins over
+   clocks:port_skew/func/TT/core_clk: 0.049169 ns (at most 0.047059), the same register at 0.4023, mean 0.3531
+   clocks: 2 more items fail
+
+The electrical item printed as a count is taken to be slew/shift/TT (the same pin as func at TT), and the two clocks
+items the same register's port skew at FF and the clock-pin slew in shift; neither was printed by name. The fifth pass
+had passed clocks with 13 of 13 items on the same tree design.
+
+The record's misses are the record's age, not a change of the limits: ``runs/signoff.csv`` holds the fifth pass's top
+(commit ef7bd5d), and the shift constraints gained three exceptions after it, the false hold path to the scan flops'
+D pins (commit f754ca3) and the maximum delay and false hold path from the functional inputs (commit 192ad85), which
+together except 12,687 more endpoints. The record is renewed by ``--record`` on the next finished top.
+
+Each item has a row in ``signoff/pending`` under its sign-off name, so that the items above stand open as the
+project's misses: ``erdenet_bnd:slack:hold/func/FF`` and ``hold/shift/FF``, ``erdenet_bnd:electrical:slew/*``,
+``erdenet_bnd:clocks:port_skew/*`` and ``clocks:slew/*``, and the three record items. Until then a single project row
+(top_signoff) stood for them, under a key that sign-off does not read.
+
 What this pass shows
 --------------------
 
@@ -203,4 +243,5 @@ What this pass shows
   (+0.1 / +6.1 on the estimates, -4.6 / +9.1 on the routes). The detailed route then moves setup by 12 ps and hold
   by 24 ps, and the partitions' clock pins in shift by up to 52 ps, which threshold swaps can't follow where a path has
   no cell to swap.
-- The top's misses are listed in the project's list (top_signoff, flat_timing, clock_skew, shift_clock_pins).
+- The top's sign-off misses are listed under their sign-off names in ``signoff/pending``, and the own checks' misses
+  in the project's rows flat_timing, clock_skew and shift_clock_pins.

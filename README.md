@@ -23,10 +23,19 @@ each time with every figure repeated and SIGNOFF PASS with 28 checks, its record
 
 The top's ninth pass is its first finished layout on the current RTL (record Ninth pass: the ECO's rounds twice on the
 global routes): synthesis to GDS on the flow of commit 89737c7, with the ECO's rounds run twice on the global routes,
-one detailed route (0 violations) and threshold swaps on the routed database. Its sign-off gives **SIGNOFF FAIL** on slack (hold -15.3 ps at FF, 2 endpoints; setup passes) and electrical (6 data pins over the 320 ps slew limit at SS); lvs, its wells item included, drc, power and the function groups pass. The run had not ended when this was written. The project's own
+one detailed route (0 violations) and threshold swaps on the routed database. Its sign-off, run to its end from a
+clean checkout of debd570 (the same flow), gives **SIGNOFF FAIL** on four groups: slack (hold -15.3 ps at FF in func
+and shift, 2 scan inputs; setup passes), electrical (data-pin slew over the 320 ps limit, 6 pins at SS and 1 at TT in
+both modes), clocks (one port register 48.9 ps from the port registers' mean `core_clk` arrival at SS against 47.1 ps,
+and 44 register clock pins over the 60 ps clock-pin slew at TT) and record (`runs/signoff.csv` holds the fifth pass's
+top, from before two shift exceptions were added); lvs, its wells item included, drc, power and the function groups
+pass. The project's own
 flat timing over the hierarchy reads **setup -12.4 ps** at SS (a partition's `desc_len` to the top's descriptor queue
 `g_head[5].u_queue.head[7]`) and **hold -15.3 ps** at FF (a scan input whose capture clock comes late through the
-routed drop wire of column 3). These misses are listed in `signoff/pending` (top_signoff, flat_timing). The fifth
+routed drop wire of column 3). Each failing sign-off item has a row in `signoff/pending` under its sign-off name
+(`erdenet_bnd:CHECK:ITEM`), which covers every item that the run printed by name; two clocks items were printed as a
+count only, and the rows `clocks:port_skew/*` and `clocks:slew/*` are taken to cover them, which no run has shown yet.
+The own checks' misses have rows too (flat_timing and others). The fifth
 pass's layout (flow 997febf, ECO route 14ba6d1), on the RTL before the mends, is no longer the top's last layout. The
 ECO's route scripts, `flow/erdenet_bnd/eco_route.tcl` and `eco_route.sh`, stay in the tree; no target runs them now,
 and they run in the flow of commit 033b78d.
@@ -55,7 +64,7 @@ sign-off's bench group at 7cbe1ad.
 | `core_clk` skew and insertion inside the partition | at most 100 ps and 595 ps (whole hierarchy) | 26.2 ps, 222.3 ps at SS | own clock check, partition seventh pass |
 | SLVT share | at most 28% | partition 2.9% of cells, 2.1% of area; top 13.5% of cells, 10.2% of area | partition seventh pass; top ninth pass |
 | scan shift through every chain, random functional inputs | every chain flushed | partition: 4 chains, 4,859 of 4,859 scan flops read in place, 129 inputs random; top (ninth pass netlists): 36 chains, 11,201 of 11,201 read in place, 630 inputs random, 2,992 cycles | partition seventh pass; top ninth pass |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: slack fails on hold -15.3 ps at FF (2 endpoints, scan inputs of `u_read_tree`), setup passes; electrical fails on slew, 6 pins over 320 ps at SS (worst `u_sequencer.delay_tag[25]` 363.4 ps); 19 groups pass, lvs (its wells item included), drc, power, parasitics and corners among them; the run had not ended when this was written | top ninth pass, commit 89737c7 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, every failing item listed in `signoff/pending`: slack, hold -15.3 ps at FF in func and shift (2 scan inputs of `u_read_tree`), setup passes; electrical, data-pin slew over 320 ps at 6 pins at SS (worst `u_sequencer.delay_tag[25]` 363.4 ps) and 1 at TT in both modes; clocks, one of 1,279 port registers 48.9 ps (SS) and 49.2 ps (TT) from the mean against 47.1 ps, 44 of 11,213 clock pins over 60 ps at TT (worst 85.0 ps), and two more items printed as a count only; record, cell area 8,366.2 against 8,553.2 um2 and 12,913 excepted endpoints and 19 exceptions against 226 and 16 (the fifth pass's record); the other groups pass, lvs (its wells item included), drc, power, parasitics and corners among them | top ninth pass, flow 89737c7; the run to its end from a clean checkout of debd570 |
 | top seventh pass, status at global route and detailed route | met | global route: `core_clk` setup +1.9 ps, hold -21.1 ps (TNS -4,367.5 ps), `ring_clk` hold +1.5 ps, 0 overflow, 45,456 cells; detailed route: 0 router markers, setup -6.1 ps, hold -17.8 ps, before the ECO | top seventh pass, clean-checkout build of 73c6bea (record Seventh pass: four mends after the RTL freeze, section The pass again from a clean checkout) |
 | top ninth pass, from global route to the final database | met | global route, on its own routes: setup -1.3 ps, hold -15.3 ps; ECO rounds, second pass: setup +0.1 ps, hold +6.1 ps on their estimates, -4.6 ps and +9.1 ps on the database's global routes; detailed route 0 violations, setup -16.9 ps, hold -15.3 ps (flow SDC); threshold swaps: setup +2.1 ps against the flat-reference budgets, hold -15.3 ps; 46,193 cells | top ninth pass, 89737c7 (record Ninth pass: the ECO's rounds twice on the global routes) |
 | top timing, flat over the hierarchy | met | SS func **setup -12.4 ps** (1 endpoint: `u_chan5` `desc_len[4]` to `g_head[5].u_queue.head[7]`); FF func and FF shift **hold -15.3 ps** (2 endpoints, scan inputs of `u_read_tree`; worst `g_slice[6].g_level2[0].data[36]`); SS func hold +28.7 ps, SS shift met | own flat check, top ninth pass |
@@ -75,7 +84,9 @@ signed off, with its hand-off views and manifest (`make handoff-bnd_channel`) an
 synthesis to GDS on the current RTL (ninth pass), with its hand-off views, scan shift (36 chains), ingress report, cell
 mix and well taps passing; the project's own checks, each seen to fail on a bad input.
 
-Open, each with a row in `signoff/pending`: the top's sign-off (top_signoff: the ninth pass fails on slack, hold -15.3 ps at FF, and on slew at 6 pins at SS); flat timing of
+Open, each with a row in `signoff/pending`: the top's sign-off items (slack: hold -15.3 ps at FF at two scan inputs;
+electrical: data-pin slew at 6 pins at SS and 1 at TT; clocks: port skew 48.9 ps against 47.1 ps and clock-pin slew at
+TT at 44 pins; record: the fifth pass's figures); flat timing of
 the whole hierarchy (flat_timing: setup -12.4 ps at SS, hold -15.3 ps at FF at two scan inputs); the top's `core_clk`
 skew at SS (clock_skew: 112.4 ps against 100 ps); the partitions' `scan_clk` pins in shift (shift_clock_pins: up to
 +119.8 ps from their `core_clk` pins against +-80 ps); the flow's own IR reading at the partition (ir_flow); the gap
