@@ -94,15 +94,16 @@ $(TOP_BE_KEYS)/grt.done: $(TOP_BE_KEYS)/grt.key $(TOP_BE_KEYS)/cts.done $(call t
 	  $(call TOP_BE_STATUS,grt,5_1_grt.odb,5_1_grt.sdc,global_routing,5_1_grt.log))
 
 # The ECO runs on the global routes, ahead of the one detailed route: it moves the partitions' core_clk pins (clock
+# round), splits the register tree's leaf buffers whose clock pins' slew the global routes put over ECO_LEAF_SLEW (leaf
 # round), repairs shift's hold, then func at both corners, each round on the parasitics of the global routes with the
-# nets that it changes estimated from placement, and saves the database with the changed nets on new global routes.
-# The shift and func rounds then run a second time on the parasitics of those new global routes, since the placement
-# estimates of the first pass's nets read up to 18.6 ps of setup better than their global routes (the eighth pass).
-# A detailed route of a routed top passes over the whole die whatever the number of nets, and the ECO's own route
-# took as long as the first (the fifth pass: 1 h 29 min and 1 h 32 min), so the top is routed once, and the misses
-# that the route leaves against the rounds' estimates are repaired by threshold swaps, which keep every wire. Until
-# commit 033b78d the rounds ran on the routed database and flow/erdenet_bnd/eco_route.tcl and eco_route.sh routed
-# their nets; those scripts stay in the tree and no target runs them.
+# nets that it changes estimated from placement, and saves the database with the changed nets on new global routes. The
+# shift and func rounds then run a second time on the parasitics of those new global routes, since the placement
+# estimates of the first pass's nets read up to 18.6 ps of setup better than their global routes (the eighth pass). A
+# detailed route of a routed top passes over the whole die whatever the number of nets, and the ECO's own route took as
+# long as the first (the fifth pass: 1 h 29 min and 1 h 32 min), so the top is routed once, and the misses that the
+# route leaves against the rounds' estimates are repaired by threshold swaps, which keep every wire. Until commit
+# 033b78d the rounds ran on the routed database and flow/erdenet_bnd/eco_route.tcl and eco_route.sh routed their nets;
+# those scripts stay in the tree and no target runs them.
 # A round with nothing to repair copies its database.
 TOP_BE_EXTRACT = EXTRACT_IN=$(1).odb EXTRACT_SPEF=$(abspath $(TOP_BE_RESULTS))/$(1).spef \
   $(call TOP_BE_RUN,flow/common/extract.tcl,$(1)_extract)
@@ -115,8 +116,8 @@ TOP_BE_ECO = ECO_MODE=$(1) ECO_IN=$(2).odb ECO_OUT=$(3).odb ECO_SPEF=$(abspath $
   RUN_SCRIPT=$(CURDIR)/flow/erdenet_bnd/eco.tcl RUN_LOG_NAME_STEM=5_1_eco_$(1)$(5)
 
 $(TOP_BE_KEYS)/eco_rounds.key: $(TOP_BE_KEYS)/grt.key .top-force $(TOP_SHIFT_VIEWS_TARGET)
-	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco.tcl eco_budgets.tcl eco_clock.tcl clock_figures.tcl \
-	  grt_parasitics.tcl) $(TOP_SHIFT_VIEWS),$(call top_be_settings,eco,fill) two passes)
+	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco.tcl eco_budgets.tcl eco_clock.tcl eco_leaf.tcl clock_leaf.tcl \
+	  clock_figures.tcl grt_parasitics.tcl) $(TOP_SHIFT_VIEWS),$(call top_be_settings,eco,fill) two passes)
 
 $(TOP_BE_KEYS)/eco_rounds.done: $(TOP_BE_KEYS)/eco_rounds.key $(TOP_BE_KEYS)/grt.done $(TOP_SHIFT_VIEWS_TARGET) \
   $(call top_be_redo_if_missing,5_1_eco_rounds.odb)
@@ -127,13 +128,16 @@ $(TOP_BE_KEYS)/eco_rounds.done: $(TOP_BE_KEYS)/eco_rounds.key $(TOP_BE_KEYS)/grt
 	  $(call TOP_BE_RUN,flow/erdenet_bnd/grt_parasitics.tcl,5_1_grt_parasitics) && \
 	  ECO_IN=5_1_grt.odb ECO_OUT=5_1_eco_clock.odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/5_1_grt.spef \
 	  $(call TOP_BE_RUN,flow/erdenet_bnd/eco_clock.tcl,5_1_eco_clock) && \
-	  $(call TOP_BE_ECO,shift,5_1_eco_clock,5_1_eco_shift,5_1_grt) && \
+	  ECO_IN=5_1_eco_clock.odb ECO_OUT=5_1_eco_leaf.odb ECO_SPEF=$(abspath $(TOP_BE_RESULTS))/5_1_grt.spef \
+	  $(call TOP_BE_RUN,flow/erdenet_bnd/eco_leaf.tcl,5_1_eco_leaf) && \
+	  $(call TOP_BE_ECO,shift,5_1_eco_leaf,5_1_eco_shift,5_1_grt) && \
 	  $(call TOP_BE_ECO,func,5_1_eco_shift,5_1_eco_func,5_1_grt) && \
 	  GRT_IN=5_1_eco_func.odb GRT_SPEF=$(abspath $(TOP_BE_RESULTS))/5_1_eco_func.spef \
 	  $(call TOP_BE_RUN,flow/erdenet_bnd/grt_parasitics.tcl,5_1_eco_func_parasitics) && \
 	  $(call TOP_BE_ECO,shift,5_1_eco_func,5_1_eco_shift2,5_1_eco_func,2) && \
 	  $(call TOP_BE_ECO,func,5_1_eco_shift2,5_1_eco_rounds,5_1_eco_func,2) && \
-	  $(call TOP_BE_STATUS,eco,5_1_eco_rounds.odb,5_1_grt.sdc,global_routing,5_1_eco_clock.log 5_1_eco_shift.log \
+	  $(call TOP_BE_STATUS,eco,5_1_eco_rounds.odb,5_1_grt.sdc,global_routing,5_1_eco_clock.log 5_1_eco_leaf.log \
+	    5_1_eco_shift.log \
 	    5_1_eco_func.log 5_1_eco_shift2.log 5_1_eco_func2.log))
 
 # detailed route of the rounds' database (flow/erdenet_bnd/route.tcl)

@@ -63,6 +63,10 @@ export MAX_ROUTING_LAYER = M7
 # Timing repair waits for the tree, since the port budgets count from the registers' mean clock arrival: the SDC is
 # read again on the built tree in POST_CTS_TCL. SDC_FILE is unset by then, so the paths go under names of their own.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# A leaf buffer of the builder's local trees whose register clock pins exceed this slew (ps) at SS on the placement
+# estimate is split in two (flow/erdenet_bnd/post_cts.tcl). The routed slew at TT, which sign-off holds to 60 ps, reads
+# about 0.9 times the estimate at SS and then up to 10% more once routed.
+export CTS_LEAF_SLEW = 55
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -75,6 +79,12 @@ export SETUP_SLACK_MARGIN = 0
 # clock-to-output and wire give. The SRAMs are clocked this much (ps) ahead of the registers' mean, which the read
 # paths also gain, instead of a few delay cells on each of 8,300 pins.
 export SRAM_CLOCK_ADVANCE = 30
+
+# Repeaters on each column's drop down its SRAM pair's pin channel to the south region (flow/erdenet_bnd/pre_cts.tcl).
+# An unrepeated drop is 133 um of wire, which the detailed route makes slower than its estimate (52.1 ps at FF with a
+# 157 ps slew at its end on the ninth pass), and a wire's delay does not scale between the corners as cells do; with
+# two repeaters each piece is a third as long.
+export CTS_DROP_REPEATERS = 2
 
 # A partition's core_clk pin is clocked the middle of its own insertion ahead of the top's registers. The insertion is
 # read from the min and max clock tree paths of the partition's timing views, which also give the flat estimates of
@@ -95,6 +105,13 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1 -verbos
 # for the detailed route, which the round times on estimates.
 export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
 export ECO_HOLD_SETUP_KEEP = 5
+# ps of hold that a scan input keeps where its launching register hangs on another core_clk tap than its own register
+# (flow/erdenet_bnd/eco.tcl gives the reason): the detailed route moves two taps' branches apart by up to 21 ps at FF.
+export ECO_CROSS_TAP_HOLD_FLOOR = 25
+# The leaf round (flow/erdenet_bnd/eco_leaf.tcl) splits a leaf buffer whose register clock pins exceed this slew (ps)
+# at SS on the global routes; sign-off holds them to 60 ps at TT, which the detailed route reaches from about 0.9 times
+# this reading.
+export ECO_LEAF_SLEW = 55
 # Slew and capacitance are repaired on the routed wires with these margins (%), with the ports that the func SDC holds
 # at 0 left free.
 export ECO_SLEW_MARGIN = 20
@@ -118,6 +135,9 @@ export VT_HOLD_FLOOR = 6
 export VT_SETUP_KEEP = 2
 export VT_SETUP_FLOOR = 2
 export VT_ROUNDS = 4
+# The swaps keep data pins' slew under VT_MAX_SLEW ps at SS, 10% under the kit's 320 ps limit, and swap the driver of
+# a pin over it to a faster flavour.
+export VT_MAX_SLEW = 288
 export VT_ENDPOINTS = 200
 # The clock round (flow/erdenet_bnd/eco_clock.tcl) takes as many delay buffers out of the chain ahead of the
 # partitions' core_clk trunk as bring the partitions' registers nearest the top's on the routed tree. On the routed

@@ -155,7 +155,60 @@ puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps" $mode $setup_slac
 # under that is repaired too.
 set hold_floor 6
 set repair_setup [expr {$mode eq "func" && $setup_slack < 0}]
-set repair_hold [expr {$hold_slack < $hold_floor}]
+
+# scan inputs across clock taps
+# A scan input whose launching register hangs on another core_clk tap than its own register has the two taps' branches
+# between its clocks, which the detailed route moves apart: a scan input launched behind a north tap and captured
+# behind the south tap of the same column, whose clock comes down the column's drop wire, lost 21 ps of hold at FF
+# between the global routes and the detailed route on the ninth pass. Such scan inputs are held to
+# ECO_CROSS_TAP_HOLD_FLOOR. A delay cell costs them little: a scan path has most of a scan_clk period of setup slack
+# in shift, and in func, where the chains are idle, a register's output goes straight into the next register.
+# the core_clk tap above a net of the register tree, or "" for a net under none
+proc tap_above {net} {
+  global tap_cache
+  set path {}
+  set tap ""
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set name [$net getName]
+    if {[info exists tap_cache($name)]} { set tap $tap_cache($name); break }
+    if {[regexp {^core_clk_tap_\d+_(north|south)_(gated|free)(_net)?$} $name]} { set tap $name; break }
+    lappend path $name
+    set input "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  foreach name $path { set tap_cache($name) $tap }
+  return $tap
+}
+# {pin slack} of the scan inputs under the floor whose launching and capturing registers hang on different taps
+proc cross_tap_scan_inputs {floor} {
+  set found {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $floor] {
+    set endpoint [get_property $end endpoint]
+    if {[get_property $endpoint is_port] || [get_property $endpoint lib_pin_name] ne "SI"} continue
+    # the path starts at the launching register's output
+    set start [get_property $end startpoint]
+    if {[get_property $start is_port]} continue
+    set launch_clock [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "lib_pin_name == CLK"]
+    set capture_clock [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "lib_pin_name == CLK"]
+    if {![llength $launch_clock] || ![llength $capture_clock]} continue
+    set launch_tap [tap_above [[sta::sta_to_db_pin [lindex $launch_clock 0]] getNet]]
+    set capture_tap [tap_above [[sta::sta_to_db_pin [lindex $capture_clock 0]] getNet]]
+    if {$launch_tap eq "" || $capture_tap eq "" || $launch_tap eq $capture_tap} continue
+    lappend found [list [get_full_name $endpoint] [get_property $end slack]]
+  }
+  return $found
+}
+set cross_floor $::env(ECO_CROSS_TAP_HOLD_FLOOR)
+set cross_tap [cross_tap_scan_inputs $cross_floor]
+puts "eco $mode: [llength $cross_tap] scan inputs across clock taps under $cross_floor ps of hold"
+set repair_hold [expr {$hold_slack < $hold_floor || [llength $cross_tap]}]
 # slew and capacitance on the global routes, in the func round
 # A net that case analysis holds constant still has its slew judged at sign-off, but repair_design passes over it (an
 # INVx1 on the partition's scan_mode left 6 pins at 372 ps at SS). The ports that the func SDC holds at 0
@@ -164,9 +217,12 @@ set repair_hold [expr {$hold_slack < $hold_floor}]
 if {$mode eq "func"} {
   unset_case_analysis [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
 }
+# repair_design runs in every func round, so that a pin within its margin (ECO_SLEW_MARGIN, ECO_CAP_MARGIN) of the
+# limit on the global routes is repaired too, and not only a pin over it: the detailed route's wires are longer than
+# the global routes, and pins within the margin went over the limit there.
 set drv_violations [expr {$mode eq "func" ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
 puts "eco $mode: $drv_violations slew and capacitance violations"
-set repair_drv [expr {$drv_violations > 0}]
+set repair_drv [expr {$mode eq "func"}]
 if {!$repair_drv} {
   clock_net_violations $protected
 }
@@ -269,16 +325,20 @@ if {$repair_hold} {
   # are tried in their order, longest delay first, and the first one that leaves the pin at least
   # ECO_HOLD_SETUP_KEEP ps of setup slack and more hold slack than before, both timed with the cell in place, is kept;
   # every other is taken out again. A pin that no cell fits is named and left.
+  # The scan inputs across clock taps (above) get the same delay cells, up to their own floor.
   set added 0
   set tried 0
   for {set round 0} {$round < 4} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $hold_floor]
-    if {![llength $ends]} break
     # the path ends are read before any cell goes in, which invalidates them
     set pins {}
     foreach end $ends {
       lappend pins [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
     }
+    foreach entry [cross_tap_scan_inputs $cross_floor] {
+      if {[lsearch -exact -index 0 $pins [lindex $entry 0]] < 0} { lappend pins $entry }
+    }
+    if {![llength $pins]} break
     set round_added 0
     foreach entry $pins {
       lassign $entry name hold
@@ -324,11 +384,10 @@ if {$mode eq "func" && $repair_hold} {
   unset_case_analysis [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
   set drv_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "eco $mode: $drv_violations slew and capacitance violations after hold repair"
-  if {$drv_violations} {
-    set_dont_use [get_lib_cells */HB*]
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-    unset_dont_use [get_lib_cells */HB*]
-  }
+  # repaired within the margins too, as above
+  set_dont_use [get_lib_cells */HB*]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  unset_dont_use [get_lib_cells */HB*]
   set_case_analysis 0 [get_ports $::env(ECO_FUNC_ZERO_PORTS)]
 }
 puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps after repair" $mode \

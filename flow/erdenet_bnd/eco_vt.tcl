@@ -132,6 +132,25 @@ proc endpoint_slack {endpoint side} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# the worst slew (ps, over both corners) at the pins that a cell drives
+proc load_slew {name} {
+  global block
+  set worst 0.0
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+      if {$pin eq "NULL"} continue
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
 set swaps {}
 # tries one swap of a cell for an endpoint pin and keeps it if it passes: side is the slack repaired (min or max)
 proc try_swap {name endpoint side} {
@@ -153,11 +172,15 @@ proc try_swap {name endpoint side} {
   }
   set before [endpoint_slack $endpoint $side]
   set other_before [cell_slack $name $other]
+  set slew_before [load_slew $name]
   replace_cell [get_cells $name] [lindex $lib_cell 0]
   set after [endpoint_slack $endpoint $side]
   set other_after [cell_slack $name $other]
+  set slew_after [load_slew $name]
+  # a slower flavour drives its wire more weakly: its loads stay under VT_MAX_SLEW, or no worse than before
   if {[string is double -strict $after] && $after > $before \
-    && ($other_after >= $floor || $other_after >= $other_before)} {
+    && ($other_after >= $floor || $other_after >= $other_before) \
+    && ($slew_after <= $::env(VT_MAX_SLEW) || $slew_after <= $slew_before)} {
     lappend swaps [list $name $from $to]
     puts [format "eco vt: %s %s to %s for %s, %s slack %.1f to %.1f ps, %s slack through it %.1f to %.1f ps" \
       $name $from $to $endpoint [expr {$side eq "min" ? "hold" : "setup"}] $before $after \
@@ -198,9 +221,82 @@ proc repair {side limit} {
   return $total
 }
 
+# slew
+# The detailed route's wires are longer than the global routes that the ECO's rounds repaired slew on, and can leave
+# a data pin over the kit's limit of 320 ps at SS, which sign-off judges in every mode. In func, each pin over
+# VT_MAX_SLEW has the cell that drives it given a faster flavour, which drives the same wire harder, kept only if the
+# pin's slew falls and the hold slack through the cell stays at VT_HOLD_FLOOR or more. A register or a cell of a clock
+# network that drives such a pin is named and left.
+proc slew_pins {limit} {
+  global block
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} continue
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $limit} {
+        lappend found [list [get_full_name $pin] $slew $driver]
+      }
+    }
+  }
+  return $found
+}
+
+proc repair_slew {limit} {
+  global block clock_cells hold_floor swaps
+  set total 0
+  foreach entry [lsort -real -decreasing -index 1 [slew_pins $limit]] {
+    lassign $entry name slew driver
+    set inst [expr {$driver eq "" ? "NULL" : [$block findInst $driver]}]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] isSequential] \
+      || [dict exists $clock_cells $driver] || ![llength [flavour [[$inst getMaster] getName]]]} {
+      puts [format "eco vt: %s slew %.1f ps left, its driver %s is not swapped" $name $slew $driver]
+      continue
+    }
+    while {[get_property [get_pins $name] slew_max] > $limit} {
+      set from [[$inst getMaster] getName]
+      lassign [flavour $from] base vt
+      set next [next_flavour $vt faster]
+      set lib_cell [expr {$next eq "" ? {} : [get_lib_cells -quiet */$base$next]}]
+      if {![llength $lib_cell]} break
+      set before [get_property [get_pins $name] slew_max]
+      set hold_before [cell_slack $driver min]
+      replace_cell [get_cells $driver] [lindex $lib_cell 0]
+      set after [get_property [get_pins $name] slew_max]
+      set hold_after [cell_slack $driver min]
+      if {$after < $before && ($hold_after >= $hold_floor || $hold_after >= $hold_before)} {
+        lappend swaps [list $driver $from $base$next]
+        incr total
+        puts [format "eco vt: %s %s to %s for %s, slew %.1f to %.1f ps, hold slack through it %.1f to %.1f ps" \
+          $driver $from $base$next $name $before $after $hold_before $hold_after]
+      } else {
+        replace_cell [get_cells $driver] [lindex [get_lib_cells */$from] 0]
+        break
+      }
+    }
+    set left [get_property [get_pins $name] slew_max]
+    if {$left > $limit} {
+      puts [format "eco vt: %s slew %.1f ps left" $name $left]
+    }
+  }
+  return $total
+}
+
 set start_setup [worst max]
 set start_hold [worst min]
 puts [format "eco vt %s: worst setup %.1f ps, worst hold %.1f ps" $mode $start_setup $start_hold]
+if {$mode eq "func"} {
+  set slewed [repair_slew $::env(VT_MAX_SLEW)]
+  puts "eco vt $mode: $slewed swaps to a faster flavour for slew, [llength [slew_pins $::env(VT_MAX_SLEW)]] pins over\
+    $::env(VT_MAX_SLEW) ps left"
+}
 set held [repair min $hold_floor]
 puts "eco vt $mode: $held swaps to a slower flavour for hold"
 set sped 0

@@ -111,6 +111,78 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# leaf slew
+# The builder hangs a gated branch of a few dozen registers on two or three leaf buffers whatever their spread, and the
+# read tree's gated branches north of the SRAM row spread over up to 100 um: their clock pins came to 85 ps of slew at
+# TT once routed, against the kit's 60 ps. A leaf buffer whose register clock pins exceed CTS_LEAF_SLEW ps at SS on the
+# placement estimate is split in two along the longer side of its registers' box: a buffer of the same cell, on the
+# same input net, takes the far half, and each buffer stands at the middle of its half. The taps are tuned after this.
+proc leaf_nets {limit} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set worst 0.0
+    set other 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      # the builder's dummy loads, which balance its branches, stay on the net and are not counted
+      if {![$iterm isInputSignal] || [string match clkload* [$inst getName]]} continue
+      if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+        incr other
+        continue
+      }
+      lappend sinks $iterm
+      set slew [get_property [sta::find_pin [$inst getName]/CLK] slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $other || [llength $sinks] < 4} continue
+    if {$worst > $limit} { lappend found [list $net $driver $sinks $worst] }
+  }
+  return $found
+}
+set split 0
+for {set round 0} {$round < 3} {incr round} {
+  set leaves [leaf_nets $::env(CTS_LEAF_SLEW)]
+  if {![llength $leaves]} break
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks worst
+    set points [lmap iterm $sinks { concat $iterm [[$iterm getInst] getLocation] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set near [lrange $points 0 [expr {$half - 1}]]
+    set far [lrange $points $half end]
+    set name [$driver getName]_split$round
+    set buffer [new_buffer $name [[$driver getMaster] getName] 0 0]
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    foreach point $far {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    foreach {inst group} [list $driver $near $buffer $far] {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 9250 [format "%s: %d clock pins at up to %.1f ps at SS, split in two" [$net getName] \
+      [llength $sinks] $worst]
+    incr split
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 9251 "core_clk: $split leaf buffers split for slew"
+
 # register tree taps
 # Each tap's registers are measured at SS, and delay buffers ahead of the earlier taps bring every tap's mean to the
 # latest one's.

@@ -170,7 +170,8 @@ utl::info FLW 9234 "[llength $::macro_clock_pins] macro clock pins off their net
 # The builder's own tree from the root over the whole top put the clock gates' branches 160 to 225 ps apart, between
 # 448 and 673 ps at SS. The top's sinks are instead split into sixteen regions, one column for each SRAM pair, north
 # and south of the SRAM row. An H-tree of fixed buffers along the north strip reaches each column at the pair's
-# centre, and a drop down the pair's pin channel reaches the south region. In each region one tap net takes the clock
+# centre, and a drop down the pair's pin channel, a buffer at its top and CTS_DROP_REPEATERS repeaters down the
+# channel, reaches the south region. In each region one tap net takes the clock
 # gates, and one behind delay buffers, which stand for a gate and its branch, takes the ungated registers. The builder
 # makes only the local trees of these taps and of the gated nets, and post_cts.tcl sets each tap's delay.
 proc clock_buffer {name master x y} {
@@ -328,9 +329,18 @@ for {set c 0} {$c < [llength $columns]} {incr c} {
       set source $leaf_net
       set y [expr {$north_y - $micron}]
     } elseif {[llength $gated] || [llength $free]} {
-      set drop [clock_buffer core_clk_drop_$c BUFx16f_ASAP7_75t_$::clock_vt $x [expr {$north_y - 2 * $micron}]]
+      set drop_y [expr {$north_y - 2 * $micron}]
+      set drop [clock_buffer core_clk_drop_$c BUFx16f_ASAP7_75t_$::clock_vt $x $drop_y]
       [$drop findITerm A] connect $leaf_net
       set source [[$drop findITerm Y] getNet]
+      # repeaters evenly down the pin channel
+      set repeaters $::env(CTS_DROP_REPEATERS)
+      for {set r 1} {$r <= $repeaters} {incr r} {
+        set repeater [clock_buffer core_clk_drop_${c}_$r BUFx16f_ASAP7_75t_$::clock_vt $x \
+          [expr {$drop_y - ($drop_y - $south_y) * $r / ($repeaters + 1)}]]
+        [$repeater findITerm A] connect $source
+        set source [[$repeater findITerm Y] getNet]
+      }
       set y $south_y
     } else {
       continue
