@@ -106,12 +106,14 @@ Behind the ``core_clk`` root:
 * One trunk buffer drives an H-tree of ``BUFx16f`` buffers along the north strip, with a leaf at each SRAM pair's
   column.
 * The top's registers fall into sixteen regions, north and south of the SRAM row in each of the eight columns. A drop
-  buffer in each column's pin channel reaches its south region. Each region has one tap for its clock gates and one,
+  buffer in each column's pin channel, with two repeaters down the channel, reaches its south region. Each region has one tap for its clock gates and one,
   behind three delay buffers, for its ungated registers, 24 taps in all, with 172 clock gates.
 * A clock gate whose registers stand on both sides of the SRAM row is cloned for the far side, 12 of them, so that each
   side's registers hang on a gate of their own region's tap.
-* The tree builder makes only the local trees of the taps and of the gated nets. Delay buffers ahead of the earlier
-  taps and gates bring every tap and gated branch to the latest branch's mean.
+* The tree builder makes only the local trees of the taps and of the gated nets. A leaf buffer whose register clock
+  pins exceed 55 ps of slew at SS on the placement estimate is split in two, each half of its registers on a buffer of
+  its own (27 on the tenth pass), and the ECO's leaf round does the same on the global routes (11 on the tenth pass).
+  Delay buffers ahead of the earlier taps and gates bring every tap and gated branch to the latest branch's mean.
 * The SRAMs' clock pins, the partitions' ``core_clk`` pins, their ``ring_clk`` pins (from the ``ring_clk`` root) and
   their ``scan_clk`` pins (from the ``scan_clk`` pin) each have an H-tree of their own from their root, at 249.0, 132.0,
   136.0 and 134.0 um, with one leaf buffer for each partition pin. Delay buffers ahead of each group's trunk set its

@@ -231,7 +231,7 @@ together except 12,687 more endpoints. The record is renewed by ``--record`` on 
 
 Each item has a row in ``signoff/pending`` under its sign-off name, so that the items above stand open as the
 project's misses: ``erdenet_bnd:slack:hold/func/FF`` and ``hold/shift/FF``, ``erdenet_bnd:electrical:slew/*``,
-``erdenet_bnd:clocks:port_skew/*`` and ``clocks:slew/*``, and the three record items. Until then a single project row
+``erdenet_bnd:clocks:port_skew/*`` and ``clocks:slew/*``, and ``erdenet_bnd:record:*``. Until then a single project row
 (top_signoff) stood for them, under a key that sign-off does not read.
 
 What this pass shows

@@ -289,6 +289,17 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - top 0 router markers
      - partition 21,316 cells; top 46,193 cells
      - Ninth pass: the ECO's rounds twice on the global routes
+   * - tenth pass
+     - both
+     - the ninth pass's flow with the repairs of the record (committed after the run)
+     - partition to its views; top through the ECO rounds on the global routes
+     - top -3.1 (global route), +1.7 after the rounds (their estimates), -15.3 on the rounds' status line (flow SDC)
+     - top -216.9 (rounds' status line)
+     - top -2.9 (global route), -0.7 after the rounds (their estimates), +9.6 (status line)
+     - 0 (global route)
+     - not routed
+     - 
+     - Tenth pass: repairs for the ninth pass's sign-off misses, to the ECO rounds
    * - mutants
      - both
      - 5ce3537

@@ -25,6 +25,13 @@ Design and test
 Flow
 ----
 
+- The flow's repairs for the ninth pass's sign-off misses (record Tenth pass) have run only through the ECO rounds on
+  the global routes; the threshold swaps' slew step has run only on the partition's routed database, with a 60 ps
+  limit, as a trial. The tree stage's leaf split keeps its own copy of the split that flow/erdenet_bnd/clock_leaf.tcl
+  gives the ECO's leaf round, so that the tenth pass's tree stage did not have to run again.
+- On the tenth pass the drop repeaters and the leaf splits took the taps' target at the tree stage from 499.4 to
+  540.9 ps at SS, and ``core_clk`` insertion over the top's registers reaches 575.0 ps at SS at global route, against
+  the whole hierarchy's 595 ps.
 - A detailed route of the top passes over the whole die: 1 h 0 min at 12 threads for the sixth pass, 1 h 29 min for
   the fifth. The ECO therefore runs on the global routes ahead of the one route (commit 19a9eea); its old route on the
   routed top took as long as the first whatever the number of nets (record Sixth pass: the closure classes, class 4).

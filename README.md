@@ -35,8 +35,18 @@ flat timing over the hierarchy reads **setup -12.4 ps** at SS (a partition's `de
 routed drop wire of column 3). Each failing sign-off item has a row in `signoff/pending` under its sign-off name
 (`erdenet_bnd:CHECK:ITEM`), which covers every item that the run printed by name; two clocks items were printed as a
 count only, and the rows `clocks:port_skew/*` and `clocks:slew/*` are taken to cover them, which no run has shown yet.
-The own checks' misses have rows too (flat_timing and others). The fifth
-pass's layout (flow 997febf, ECO route 14ba6d1), on the RTL before the mends, is no longer the top's last layout. The
+The own checks' misses have rows too (flat_timing and others). The top's last finished layout is the ninth pass's.
+
+The flow has since gained repairs for those misses (commit 6509d55; record Tenth pass: repairs for the ninth pass's sign-off misses,
+to the ECO rounds): leaf buffers of the register tree split where their clock pins' slew is high, at the tree stage
+and again on the global routes; each column's clock drop repeated twice; scan inputs across clock taps held to 25 ps
+of hold in the ECO's rounds; `repair_design` within its margins in every func round; and threshold swaps for data-pin
+slew after the detailed route. Their top, the tenth pass, was built on a 2.0 GHz Xeon through its ECO rounds on the
+global routes: `core_clk` skew over the top's registers 69.5 ps at global route (101.3 ps on the ninth pass), register
+clock pins at most 49.4 ps of slew at TT on the global routes after the leaf round, and the rounds' end at setup +1.7 ps
+and hold -0.7 ps on their estimates (status line on the global routes: setup -15.3 ps on the flow SDC, hold +9.6 ps).
+Its detailed route, final database and sign-off have not run, so the sign-off rows in `signoff/pending` stand for the ninth pass, and
+a `make signoff` of this flow builds a top whose sign-off no run has read yet. The
 ECO's route scripts, `flow/erdenet_bnd/eco_route.tcl` and `eco_route.sh`, stay in the tree; no target runs them now,
 and they run in the flow of commit 033b78d.
 
@@ -67,6 +77,7 @@ sign-off's bench group at 7cbe1ad.
 | sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, every failing item listed in `signoff/pending`: slack, hold -15.3 ps at FF in func and shift (2 scan inputs of `u_read_tree`), setup passes; electrical, data-pin slew over 320 ps at 6 pins at SS (worst `u_sequencer.delay_tag[25]` 363.4 ps) and 1 at TT in both modes; clocks, one of 1,279 port registers 48.9 ps (SS) and 49.2 ps (TT) from the mean against 47.1 ps, 44 of 11,213 clock pins over 60 ps at TT (worst 85.0 ps), and two more items printed as a count only; record, cell area 8,366.2 against 8,553.2 um2 and 12,913 excepted endpoints and 19 exceptions against 226 and 16 (the fifth pass's record); the other groups pass, lvs (its wells item included), drc, power, parasitics and corners among them | top ninth pass, flow 89737c7; the run to its end from a clean checkout of debd570 |
 | top seventh pass, status at global route and detailed route | met | global route: `core_clk` setup +1.9 ps, hold -21.1 ps (TNS -4,367.5 ps), `ring_clk` hold +1.5 ps, 0 overflow, 45,456 cells; detailed route: 0 router markers, setup -6.1 ps, hold -17.8 ps, before the ECO | top seventh pass, clean-checkout build of 73c6bea (record Seventh pass: four mends after the RTL freeze, section The pass again from a clean checkout) |
 | top ninth pass, from global route to the final database | met | global route, on its own routes: setup -1.3 ps, hold -15.3 ps; ECO rounds, second pass: setup +0.1 ps, hold +6.1 ps on their estimates, -4.6 ps and +9.1 ps on the database's global routes; detailed route 0 violations, setup -16.9 ps, hold -15.3 ps (flow SDC); threshold swaps: setup +2.1 ps against the flat-reference budgets, hold -15.3 ps; 46,193 cells | top ninth pass, 89737c7 (record Ninth pass: the ECO's rounds twice on the global routes) |
+| top tenth pass (repairs for the ninth pass's misses), tree to ECO rounds | met | tree: register clock pins at most 45 ps of slew at TT on the estimate (ninth pass's flow: 49 pins over 55 ps, worst 77.2 ps); global route: setup -3.1 ps, hold -2.9 ps, `core_clk` skew 69.5 ps and insertion up to 575.0 ps at SS; leaf round: 11 leaves split, then register clock pins at most 49.4 ps at TT on the global routes; ECO rounds: setup +1.7 ps, hold -0.7 ps on their estimates, status line -15.3 ps and +9.6 ps on the flow SDC; detailed route and sign-off not run | top tenth pass, 2.0 GHz Xeon (record Tenth pass: repairs for the ninth pass's sign-off misses, to the ECO rounds) |
 | top timing, flat over the hierarchy | met | SS func **setup -12.4 ps** (1 endpoint: `u_chan5` `desc_len[4]` to `g_head[5].u_queue.head[7]`); FF func and FF shift **hold -15.3 ps** (2 endpoints, scan inputs of `u_read_tree`; worst `g_slice[6].g_level2[0].data[36]`); SS func hold +28.7 ps, SS shift met | own flat check, top ninth pass |
 | ingress, final top with the partitions | skew +-100 ps, spread 80 ps | -22.6 to +30.7 ps at SS, -14.4 to +8.7 ps at FF on all eight channels, spread 8.9 ps at SS | own ingress check, top ninth pass (the Erdenet-BND ingress report) |
 | `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | **skew 112.4 ps** and insertion 548.5 ps at SS (skew from `u_read_tree.g_slice[3]` to `g_slice[6]` registers); 99.9 ps and 388.1 ps at FF | own clock check, top ninth pass |
@@ -96,6 +107,8 @@ on the ninth pass's GDS and passes with signoff 1.6d; its row was removed. The i
 +30.7 ps at SS); its row was removed.
 
 Known weaknesses, the longest of them (the full list is in the record Known weaknesses):
+- The flow's repairs for the ninth pass's sign-off misses have run only to the ECO rounds (tenth pass); the threshold
+  swaps' slew step has run only on the partition's routed database, as a trial.
 - Only threshold swaps, which add no cell, follow the top's detailed route; the route moved the worst setup by 12 ps
   and the worst hold by 24 ps from the ECO rounds' figures on the global routes (ninth pass), and the clock round's
   balance of the partitions' clock pins by up to 52 ps.
