@@ -94,7 +94,8 @@ ECO rounds
 
 The rounds ran as the flow's recipe runs them, called one by one on this pass's databases: the clock round (whose
 database came from a first start of the rounds), the leaf round, both passes of the shift and func rounds and the
-status line.
+status line. They were then run again from the global route by ``make eco-rounds-erdenet_bnd`` on commit 8353980
+(02:41 to 03:13), which kept the tree and global route stages by their keys, and gave the same figures and status line.
 
 - Leaf round: 11 leaves over 55 ps at SS on the global routes, worst 72.2 ps (``u_read_tree.g_slice[6].g_level1[3]``),
   split in one round; 30 nets routed globally again.
