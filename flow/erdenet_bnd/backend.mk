@@ -152,24 +152,26 @@ $(TOP_BE_KEYS)/route.done: $(TOP_BE_KEYS)/route.key $(TOP_BE_KEYS)/eco_rounds.do
 	  $(call TOP_BE_STATUS,route,5_2_route.odb,5_1_grt.sdc,extraction,5_2_route.log))
 
 # threshold swaps on the routed database for what the route moves against the rounds' estimates, on the parasitics
-# extracted from the route: the partitions' clock pins by the delay buffers ahead of their trunks
-# (flow/erdenet_bnd/eco_vt_clock.tcl), then the misses of func at both corners and of shift (flow/erdenet_bnd/eco_vt.tcl).
-# A swap keeps every wire.
+# extracted from the route once nets named after an instance are renamed (flow/erdenet_bnd/net_names.tcl): the
+# partitions' clock pins by the delay buffers ahead of their trunks (flow/erdenet_bnd/eco_vt_clock.tcl), then the
+# misses of func at both corners and of shift (flow/erdenet_bnd/eco_vt.tcl). A rename or a swap keeps every wire.
 # mode, database in, database out
-TOP_BE_VT = VT_MODE=$(1) VT_IN=$(2).odb VT_OUT=$(3).odb VT_SPEF=$(abspath $(TOP_BE_RESULTS))/5_2_route.spef \
+TOP_BE_VT = VT_MODE=$(1) VT_IN=$(2).odb VT_OUT=$(3).odb VT_SPEF=$(abspath $(TOP_BE_RESULTS))/5_3_named.spef \
   $(TOP_BE_ORFS) $(if $(filter shift,$(1)),CHANNEL_ABSTRACT=$(TOP_SHIFT_VIEWS_DIR)) run \
   RUN_SCRIPT=$(CURDIR)/flow/erdenet_bnd/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_$(1)
 
 $(TOP_BE_KEYS)/eco_vt.key: $(TOP_BE_KEYS)/route.key .top-force
-	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,eco_vt_clock.tcl eco_vt.tcl eco_budgets.tcl clock_figures.tcl) \
+	$(call top_be_key,$< $(addprefix flow/erdenet_bnd/,net_names.tcl clock_delay.tcl eco_vt_clock.tcl eco_vt.tcl eco_budgets.tcl \
+	  clock_figures.tcl) \
 	  flow/common/extract.tcl,$(call top_be_settings,eco,fill))
 
 $(TOP_BE_KEYS)/eco_vt.done: $(TOP_BE_KEYS)/eco_vt.key $(TOP_BE_KEYS)/route.done $(TOP_SHIFT_VIEWS_TARGET) \
   $(call top_be_redo_if_missing,5_4_eco_vt.odb)
 	$(call top_be_stage,$(TOP_BE_RESULTS)/5_4_eco_vt.odb,\
-	  rm -f $(TOP_BE_RESULTS)/5_4_* $(TOP_BE_RESULTS)/6_* && \
-	  $(call TOP_BE_EXTRACT,5_2_route) && \
-	  VT_IN=5_2_route.odb VT_OUT=5_4_eco_vt_clock.odb VT_SPEF=$(abspath $(TOP_BE_RESULTS))/5_2_route.spef \
+	  rm -f $(TOP_BE_RESULTS)/5_3_* $(TOP_BE_RESULTS)/5_4_* $(TOP_BE_RESULTS)/6_* && \
+	  NAMES_IN=5_2_route.odb NAMES_OUT=5_3_named.odb $(call TOP_BE_RUN,flow/erdenet_bnd/net_names.tcl,5_3_named) && \
+	  $(call TOP_BE_EXTRACT,5_3_named) && \
+	  VT_IN=5_3_named.odb VT_OUT=5_4_eco_vt_clock.odb VT_SPEF=$(abspath $(TOP_BE_RESULTS))/5_3_named.spef \
 	  $(call TOP_BE_RUN,flow/erdenet_bnd/eco_vt_clock.tcl,5_4_eco_vt_clock) && \
 	  $(call TOP_BE_VT,func,5_4_eco_vt_clock,5_4_eco_vt_func) && \
 	  $(call TOP_BE_VT,shift,5_4_eco_vt_func,5_4_eco_vt) && \
