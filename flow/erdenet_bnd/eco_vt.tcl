@@ -225,8 +225,10 @@ proc repair {side limit} {
 # The detailed route's wires are longer than the global routes that the ECO's rounds repaired slew on, and can leave
 # a data pin over the kit's limit of 320 ps at SS, which sign-off judges in every mode. In func, each pin over
 # VT_MAX_SLEW has the cell that drives it given a faster flavour, which drives the same wire harder, kept only if the
-# pin's slew falls and the hold slack through the cell stays at VT_HOLD_FLOOR or more. A register or a cell of a clock
-# network that drives such a pin is named and left.
+# pin's slew falls and the hold slack through the cell stays at VT_HOLD_FLOOR or more. A register that drives such a
+# pin is swapped the same way, since the scan flop comes in one drive strength: on the tenth pass the two pins over
+# 320 ps at SS after the route hung on one register's output. A cell of a clock network that drives such a pin is named
+# and left.
 proc slew_pins {limit} {
   global block
   set found {}
@@ -255,8 +257,9 @@ proc repair_slew {limit} {
   foreach entry [lsort -real -decreasing -index 1 [slew_pins $limit]] {
     lassign $entry name slew driver
     set inst [expr {$driver eq "" ? "NULL" : [$block findInst $driver]}]
-    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] isSequential] \
-      || [dict exists $clock_cells $driver] || ![llength [flavour [[$inst getMaster] getName]]]} {
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE" \
+      || (![[$inst getMaster] isSequential] && [dict exists $clock_cells $driver]) \
+      || ![llength [flavour [[$inst getMaster] getName]]]} {
       puts [format "eco vt: %s slew %.1f ps left, its driver %s is not swapped" $name $slew $driver]
       continue
     }
