@@ -432,9 +432,11 @@ The partition ``bnd_channel`` is signed off: **SIGNOFF PASS** on its seventh pas
 7cbe1ad), setup +50.4 ps at SS and hold +8.1 ps at FF, rebuilt from empty build folders on the eighth and ninth passes
 with every figure repeated (28 checks, the record compared).
 
-The top ``erdenet_bnd`` is **not signed off**. Its last finished layout is the ninth pass (flow commit 89737c7, on the
-current RTL). Its sign-off, run to its end, gives SIGNOFF FAIL on four groups, and every failing item stands open in the
-project's list of misses under its sign-off name:
+The top ``erdenet_bnd`` is **not signed off**. Its last finished layout is the tenth pass (flow commit 2009026, on the
+current RTL), and no sign-off of it has run to its end. A run of sign-off's slack, clocks and electrical groups alone on
+its final database passes every slack item (setup and hold in ``func`` and ``shift`` at SS, TT and FF) and every
+electrical item; its clocks group had not ended when this state was recorded. The last sign-off run to its end is of the ninth pass (flow commit 89737c7, the same
+RTL), with SIGNOFF FAIL on four groups:
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +460,11 @@ project's list of misses under its sign-off name:
        exceptions against 226 and 16, the difference being the shift constraints' three later exceptions
      - top ninth pass
 
-The project's own checks add: flat timing over the hierarchy, setup -12.4 ps at SS at one endpoint and the same hold
-miss at FF; ``core_clk`` skew 112.4 ps at SS against 100 ps; the partitions' ``scan_clk`` pins in shift +16.0 to
-+119.8 ps from their ``core_clk`` pins against ±80 ps. The ingress at the top (-22.6 to +30.7 ps at SS), scan shift
-through all 36 chains, the SLVT share (13.5%) and the well taps pass on the top ninth pass. The flow's own IR reading
-of the partition (1.43%, see `Power`_) is above the partition's share, while sign-off's reading passes.
+The project's own checks of the tenth pass's final top read: flat timing over the hierarchy, setup -2.7 ps at SS at
+two egress select registers behind ``m_axis_tready`` (the ninth pass: -12.4 ps), hold +1.6 ps at FF in both modes (the
+ninth pass: -15.3 ps); ``core_clk`` skew 88.2 ps and insertion 566.1 ps at SS over the whole hierarchy, which pass; the
+partitions' ``scan_clk`` pins in shift +6.1 to +117.3 ps from their ``core_clk`` pins at SS, against ±80 ps, on all
+eight partitions. The ingress at the top (-22.6 to +30.7 ps at SS), the SLVT share (14.0%) and the ``ring_clk`` pins
+in shift pass on the tenth pass; scan shift through all 36 chains and the well taps passed on the ninth pass and have
+not run on the tenth. The flow's own IR reading of the partition (1.43%, see `Power`_) is above the partition's share,
+while sign-off's reading passes.

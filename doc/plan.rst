@@ -127,6 +127,10 @@ Behind the ``core_clk`` root:
   registers that ``m_axis_tready`` reaches, and did the same on the ninth pass. On the ninth pass's routed top the
   partitions' ``scan_clk`` pins came +16.0 to +119.8 ps after their ``core_clk`` pins at SS, against +-80 ps, where
   the global routes had put them 18.7 ps apart (run record Ninth pass: the ECO's rounds twice on the global routes).
+  On the tenth pass's they came +6.1 to +117.3 ps after, from 18.0 ps apart on the global routes. After the detailed
+  route a clock step of the threshold swaps gives the delay buffers ahead of each trunk another flavour to bring the
+  pins back to the round's aims; those buffers are of the SL flavour, the fastest, so the step can only delay a pin,
+  and on the tenth pass it made no swap.
 
 ``rx_fclk{c}`` runs from its pin through one port buffer to partition *c*'s pin 5 um above it. The partition's clocks
 are described below.

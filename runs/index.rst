@@ -291,15 +291,18 @@ uncertainty, in ps. Hold before a clock tree is not meaningful and is left out.
      - Ninth pass: the ECO's rounds twice on the global routes
    * - tenth pass
      - both
-     - the ninth pass's flow with the repairs of the record (committed after the run)
-     - partition to its views; top through the ECO rounds on the global routes
-     - top -3.1 (global route), +1.7 after the rounds (their estimates), -15.3 on the rounds' status line (flow SDC)
-     - top -216.9 (rounds' status line)
-     - top -2.9 (global route), -0.7 after the rounds (their estimates), +9.6 (status line)
+     - the ninth pass's flow with the repairs of the record: 6509d55 to the ECO rounds, ea4521e for the detailed
+       route, 2009026 for the threshold swaps and the final database
+     - partition to its views; top from synthesis to GDS and its own checks; sign-off of its slack, clocks and
+       electrical groups only
+     - top -3.1 (global route), +1.7 after the rounds (their estimates), -5.0 on the final status line (flow SDC), -5.9
+       after the swaps (flat-reference budgets), -2.7 flat
+     - top -10.0 (final status line)
+     - top -2.9 (global route), +4.7 (final status line), +1.6 flat
      - 0 (global route)
-     - not routed
-     - 
-     - Tenth pass: repairs for the ninth pass's sign-off misses, to the ECO rounds
+     - top 0 router markers
+     - top 45,815 cells
+     - Tenth pass: repairs for the ninth pass's sign-off misses
    * - mutants
      - both
      - 5ce3537

@@ -25,13 +25,24 @@ Design and test
 Flow
 ----
 
-- The flow's repairs for the ninth pass's sign-off misses (record Tenth pass) have run only through the ECO rounds on
-  the global routes; the threshold swaps' slew step has run only on the partition's routed database, with a 60 ps
-  limit, as a trial. The tree stage's leaf split keeps its own copy of the split that flow/erdenet_bnd/clock_leaf.tcl
-  gives the ECO's leaf round, so that the tenth pass's tree stage did not have to run again.
+- No sign-off of the tenth pass (record Tenth pass) has run to its end; its figures come from the project's own checks,
+  the stages' status lines and probes. The tree stage's leaf split keeps its own copy of the split that
+  flow/erdenet_bnd/clock_leaf.tcl gives the ECO's leaf round, so that the tenth pass's tree stage did not have to run
+  again.
 - On the tenth pass the drop repeaters and the leaf splits took the taps' target at the tree stage from 499.4 to
-  540.9 ps at SS, and ``core_clk`` insertion over the top's registers reaches 575.0 ps at SS at global route, against
-  the whole hierarchy's 595 ps.
+  540.9 ps at SS; ``core_clk`` insertion over the whole hierarchy is 566.1 ps at SS on the final top, against 595 ps.
+- The detailed route moves the partitions' ``scan_clk`` pins later against their ``core_clk`` pins (44.7 ps at SS on
+  the tenth pass, 52 ps on the ninth), mostly on the trunk nets from each trunk buffer to its H-tree, which have no
+  non-default rule; the clock step after the route swaps the flavour of the delay buffers ahead of each trunk, and
+  those are all SL, the fastest, so it can only make a pin later.
+- The ECO's leaf round names each new leaf net after its buffer, so the SPEF that the rounds' second pass reads drops
+  those nets' wires (12 nets on the tenth pass); the threshold-swap stage renames them before it extracts
+  (flow/erdenet_bnd/net_names.tcl). The tree stage's key does not hash flow/erdenet_bnd/clock_delay.tcl, which the
+  tree stage sources.
+- The partition's timing views give its input pins no maximum transition, so neither the ECO's ``repair_design`` nor
+  sign-off's electrical group holds the top's nets into them to 320 ps: on the tenth pass the ``ring_rst_n`` pins read
+  380.4 to 694.0 ps at SS and four ``scan_in`` pins 410.9 to 518.9 ps.
+- The top's hand-off views, scan shift and well-tap check have not run on the tenth pass.
 - A detailed route of the top passes over the whole die: 1 h 0 min at 12 threads for the sixth pass, 1 h 29 min for
   the fifth. The ECO therefore runs on the global routes ahead of the one route (commit 19a9eea); its old route on the
   routed top took as long as the first whatever the number of nets (record Sixth pass: the closure classes, class 4).
@@ -41,7 +52,8 @@ Flow
   but the detailed route still moved the worst setup to -16.9 ps on the flow SDC and the worst hold to -15.3 ps.
 - Only threshold swaps, which add no cell, follow the detailed route. On the ninth pass they took setup from -10.3 to
   +2.1 ps against the flat-reference budgets, and could not reach the worst hold endpoint, a register's output wired
-  straight into the next register's scan input, whose capture clock the routed drop wire of column 3 delays.
+  straight into the next register's scan input, whose capture clock the routed drop wire of column 3 delays. On the
+  tenth pass they left setup at -5.9 ps at two egress select registers behind ``m_axis_tready``.
 - A scan chain can join a register on the north clone of a clock gate to one on the south clone, whose taps reach
   them through different wires, so that scan input's hold rests on the skew between the two sides of the SRAM row
   (``u_read_tree.g_slice[6].g_level2[0].data[37]`` to ``data[36]`` on the ninth pass); the chains were not checked for

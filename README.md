@@ -5,9 +5,9 @@ Erdenet-BND is the packet bonding reassembler of a 400G bonding chip. It receive
 256 x 256 SRAMs, and sends the packets in sequence-tag order on one 512-bit AXI4-Stream egress. It is built in ASAP7 at
 1,062.5 MHz as eight hardened channel partitions (`bnd_channel`) under one top (`erdenet_bnd`).
 
-<img src="runs/pictures/erdenet_bnd-final-9.png" width="560" alt="final top of the ninth pass">
+<img src="runs/pictures/erdenet_bnd-final-10.png" width="560" alt="final top of the tenth pass">
 
-The picture is the final top of its ninth pass (680.1 x 309.1 um, commit 89737c7), with its wiring and supply straps.
+The picture is the final top of its tenth pass (680.1 x 309.1 um, commit 2009026), with its wiring and supply straps.
 
 <img src="runs/pictures/bnd_channel-final-7.png" width="180" alt="final partition of the seventh pass">
 
@@ -21,41 +21,46 @@ release for 9,600-byte frames at full rate, the partition's ingress budget of ma
 leaving the writer. The partition has since been built again from empty build folders on the eighth and ninth passes,
 each time with every figure repeated and SIGNOFF PASS with 28 checks, its record compared.
 
-The top's ninth pass is its first finished layout on the current RTL (record Ninth pass: the ECO's rounds twice on the
-global routes): synthesis to GDS on the flow of commit 89737c7, with the ECO's rounds run twice on the global routes,
-one detailed route (0 violations) and threshold swaps on the routed database. Its sign-off, run to its end from a
-clean checkout of debd570 (the same flow), gives **SIGNOFF FAIL** on four groups: slack (hold -15.3 ps at FF in func
-and shift, 2 scan inputs; setup passes), electrical (data-pin slew over the 320 ps limit, 6 pins at SS and 1 at TT in
-both modes), clocks (one port register 48.9 ps from the port registers' mean `core_clk` arrival at SS against 47.1 ps,
-and 44 register clock pins over the 60 ps clock-pin slew at TT) and record (`runs/signoff.csv` holds the fifth pass's
-top, from before two shift exceptions were added); lvs, its wells item included, drc, power and the function groups
-pass. The project's own
-flat timing over the hierarchy reads **setup -12.4 ps** at SS (a partition's `desc_len` to the top's descriptor queue
-`g_head[5].u_queue.head[7]`) and **hold -15.3 ps** at FF (a scan input whose capture clock comes late through the
-routed drop wire of column 3). Each failing sign-off item has a row in `signoff/pending` under its sign-off name
-(`erdenet_bnd:CHECK:ITEM`), which covers every item that the run printed by name; two clocks items were printed as a
-count only, and the rows `clocks:port_skew/*` and `clocks:slew/*` are taken to cover them, which no run has shown yet.
-The own checks' misses have rows too (flat_timing and others). The top's last finished layout is the ninth pass's.
+The top's last finished layout is its tenth pass (record Tenth pass: repairs for the ninth pass's sign-off misses):
+synthesis to GDS on the current RTL, on the flow of commit 2009026, built on a 2.0 GHz Xeon over two sessions. Its
+tree, global route and ECO rounds ran on the flow of 6509d55; the commits after it change only the stages after the
+detailed route, which ran on them. One detailed route (0 violations), threshold swaps, fill and the final database; the
+final status line reads setup -5.0 ps (flow SDC) and hold +4.7 ps. **No sign-off of the tenth pass has run to its
+end**: `make signoff` from a clean checkout takes longer than a session on this machine. A sign-off run of its slack,
+clocks and electrical groups alone (`--only slack,clocks,electrical`, SIGNOFF PARTIAL at best) on the final database
+passes every slack item (setup and hold in func and shift at SS, TT and FF) and every electrical item; its only
+failures there are the pending rows of the ninth pass's hold and slew misses, under which nothing fails, and those rows
+were removed. Its clocks group had not ended when this state was landed, so the rows of the
+ninth pass's clocks items stay. The
+project's own checks of its final files read: flat timing setup **-2.7 ps** at SS (2 endpoints, `m_axis_tready` to the
+egress select registers `u_egress.g_group[6].select[0]` and `select_low[0]`), hold +1.6 ps at FF in func and shift;
+`core_clk` skew 88.2 ps and insertion 566.1 ps at SS over the whole hierarchy; the partitions' `scan_clk` pins in
+shift **+6.1 to +117.3 ps** from their `core_clk` pins at SS against +-80 ps. Probes of its swapped
+database on the extracted parasitics read register clock pins at most 50.8 ps of slew at TT, and two cell data pins
+over 320 ps at SS, both behind one scan flop, which the stage's register step then took under 288 ps (269.4 ps at
+`_36453_/A2`); the
+partitions' `ring_rst_n` and four `scan_in` pins read 380.4 to 694.0 ps at SS, pins that the partition's timing views
+give no slew limit.
 
-The flow has since gained repairs for those misses (commit 6509d55; record Tenth pass: repairs for the ninth pass's sign-off misses,
-to the ECO rounds): leaf buffers of the register tree split where their clock pins' slew is high, at the tree stage
-and again on the global routes; each column's clock drop repeated twice; scan inputs across clock taps held to 25 ps
-of hold in the ECO's rounds; `repair_design` within its margins in every func round; and threshold swaps for data-pin
-slew after the detailed route. Their top, the tenth pass, was built on a 2.0 GHz Xeon through its ECO rounds on the
-global routes: `core_clk` skew over the top's registers 69.5 ps at global route (101.3 ps on the ninth pass), register
-clock pins at most 49.4 ps of slew at TT on the global routes after the leaf round, and the rounds' end at setup +1.7 ps
-and hold -0.7 ps on their estimates (status line on the global routes: setup -15.3 ps on the flow SDC, hold +9.6 ps).
-Its detailed route, final database and sign-off have not run, so the sign-off rows in `signoff/pending` stand for the ninth pass, and
-a `make signoff` of this flow builds a top whose sign-off no run has read yet. The
-ECO's route scripts, `flow/erdenet_bnd/eco_route.tcl` and `eco_route.sh`, stay in the tree; no target runs them now,
-and they run in the flow of commit 033b78d.
+The top's last sign-off run to its end is of the ninth pass (flow 89737c7, from a clean checkout of debd570):
+**SIGNOFF FAIL** on slack (hold -15.3 ps at FF in func and shift, 2 scan inputs), electrical (data-pin slew over
+320 ps, 6 pins at SS and 1 at TT), clocks (one port register 48.9 ps from the mean against 47.1 ps, 44 register clock
+pins over 60 ps at TT, two items printed as a count only) and record (`runs/signoff.csv` holds the fifth pass's top);
+lvs, its wells item included, drc, power and the function groups passed. The rows of `signoff/pending` under
+sign-off's own names (`erdenet_bnd:CHECK:ITEM`) are those that the tenth pass has not yet been seen to pass: `clocks:port_skew/*`, `clocks:slew/*`
+and `record:*`. Until a sign-off of the tenth pass runs to its end, `make signoff` builds a top whose drc, lvs,
+power, ir, function and record groups no run has read.
+
+The ECO's route scripts, `flow/erdenet_bnd/eco_route.tcl` and `eco_route.sh`, stay in the tree; no target runs them
+now, and they run in the flow of commit 033b78d.
 
 ## Targets and results
 
 Each figure names the run and commit that made it; the records are in `runs/`. Figures of the top rest on the
 partition's timing view and the SRAM's typical view and are estimates. "Seventh pass" is the partition of commit
 7c96bff (record Seventh pass: four mends after the RTL freeze); "ninth pass" is the top of commit 89737c7 on the
-current RTL and that partition (record Ninth pass: the ECO's rounds twice on the global routes); "fifth pass" is the
+current RTL and that partition (record Ninth pass: the ECO's rounds twice on the global routes); "tenth pass" is the top of flow 2009026 on the same RTL and partition (record Tenth pass: repairs for the
+ninth pass's sign-off misses); "fifth pass" is the
 top of flow 997febf and ECO route 14ba6d1, on an earlier partition and the RTL before the mends. Bench figures are from
 sign-off's bench group at 7cbe1ad.
 
@@ -72,17 +77,18 @@ sign-off's bench group at 7cbe1ad.
 | partition size and utilization | about 20,000 cells, 58% starting | 17,945 synthesized, 21,316 final; 58.6% starting, 65.6% final | partition seventh pass |
 | ingress, partition alone | skew +-100 ps, spread 80 ps, insertion 350 ps; input delay max 350 ps | skew -40.6 to +8.8 ps at SS, -26.4 to -3.0 ps at FF; spread 8.9 ps; `rx_fclk` insertion 154.0 ps at SS; `rx_fclk` setup +204.4 ps at max 350 ps | own ingress and clock checks, partition seventh pass |
 | `core_clk` skew and insertion inside the partition | at most 100 ps and 595 ps (whole hierarchy) | 26.2 ps, 222.3 ps at SS | own clock check, partition seventh pass |
-| SLVT share | at most 28% | partition 2.9% of cells, 2.1% of area; top 13.5% of cells, 10.2% of area | partition seventh pass; top ninth pass |
+| SLVT share | at most 28% | partition 2.9% of cells, 2.1% of area; top 14.0% of cells, 10.6% of area | partition seventh pass; top tenth pass |
 | scan shift through every chain, random functional inputs | every chain flushed | partition: 4 chains, 4,859 of 4,859 scan flops read in place, 129 inputs random; top (ninth pass netlists): 36 chains, 11,201 of 11,201 read in place, 630 inputs random, 2,992 cycles | partition seventh pass; top ninth pass |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, every failing item listed in `signoff/pending`: slack, hold -15.3 ps at FF in func and shift (2 scan inputs of `u_read_tree`), setup passes; electrical, data-pin slew over 320 ps at 6 pins at SS (worst `u_sequencer.delay_tag[25]` 363.4 ps) and 1 at TT in both modes; clocks, one of 1,279 port registers 48.9 ps (SS) and 49.2 ps (TT) from the mean against 47.1 ps, 44 of 11,213 clock pins over 60 ps at TT (worst 85.0 ps), and two more items printed as a count only; record, cell area 8,366.2 against 8,553.2 um2 and 12,913 excepted endpoints and 19 exceptions against 226 and 16 (the fifth pass's record); the other groups pass, lvs (its wells item included), drc, power, parasitics and corners among them | top ninth pass, flow 89737c7; the run to its end from a clean checkout of debd570 |
+| sign-off, top | SIGNOFF PASS | ninth pass (the last run to its end): **SIGNOFF FAIL**, every failing item listed in `signoff/pending`: slack, hold -15.3 ps at FF in func and shift (2 scan inputs of `u_read_tree`), setup passes; electrical, data-pin slew over 320 ps at 6 pins at SS (worst `u_sequencer.delay_tag[25]` 363.4 ps) and 1 at TT in both modes; clocks, one of 1,279 port registers 48.9 ps (SS) and 49.2 ps (TT) from the mean against 47.1 ps, 44 of 11,213 clock pins over 60 ps at TT (worst 85.0 ps), and two more items printed as a count only; record, cell area 8,366.2 against 8,553.2 um2 and 12,913 excepted endpoints and 19 exceptions against 226 and 16 (the fifth pass's record); the other groups pass, lvs (its wells item included), drc, power, parasitics and corners among them | top ninth pass, flow 89737c7; the run to its end from a clean checkout of debd570 |
+| sign-off, top, tenth pass, slack, clocks and electrical alone | every item passes | slack: 42 of 44 items pass, setup and hold in both modes at every corner, the 2 others being the ninth pass's hold rows, under which nothing fails (removed); electrical: 13 of 14 pass, the other the ninth pass's slew row (removed); clocks: the run had not ended when this state was landed | top tenth pass, flow 2009026, `signoff run --only slack,clocks,electrical` on its final database |
 | top seventh pass, status at global route and detailed route | met | global route: `core_clk` setup +1.9 ps, hold -21.1 ps (TNS -4,367.5 ps), `ring_clk` hold +1.5 ps, 0 overflow, 45,456 cells; detailed route: 0 router markers, setup -6.1 ps, hold -17.8 ps, before the ECO | top seventh pass, clean-checkout build of 73c6bea (record Seventh pass: four mends after the RTL freeze, section The pass again from a clean checkout) |
 | top ninth pass, from global route to the final database | met | global route, on its own routes: setup -1.3 ps, hold -15.3 ps; ECO rounds, second pass: setup +0.1 ps, hold +6.1 ps on their estimates, -4.6 ps and +9.1 ps on the database's global routes; detailed route 0 violations, setup -16.9 ps, hold -15.3 ps (flow SDC); threshold swaps: setup +2.1 ps against the flat-reference budgets, hold -15.3 ps; 46,193 cells | top ninth pass, 89737c7 (record Ninth pass: the ECO's rounds twice on the global routes) |
-| top tenth pass (repairs for the ninth pass's misses), tree to ECO rounds | met | tree: register clock pins at most 45 ps of slew at TT on the estimate (ninth pass's flow: 49 pins over 55 ps, worst 77.2 ps); global route: setup -3.1 ps, hold -2.9 ps, `core_clk` skew 69.5 ps and insertion up to 575.0 ps at SS; leaf round: 11 leaves split, then register clock pins at most 49.4 ps at TT on the global routes; ECO rounds: setup +1.7 ps, hold -0.7 ps on their estimates, status line -15.3 ps and +9.6 ps on the flow SDC; detailed route and sign-off not run | top tenth pass, 2.0 GHz Xeon (record Tenth pass: repairs for the ninth pass's sign-off misses, to the ECO rounds) |
-| top timing, flat over the hierarchy | met | SS func **setup -12.4 ps** (1 endpoint: `u_chan5` `desc_len[4]` to `g_head[5].u_queue.head[7]`); FF func and FF shift **hold -15.3 ps** (2 endpoints, scan inputs of `u_read_tree`; worst `g_slice[6].g_level2[0].data[36]`); SS func hold +28.7 ps, SS shift met | own flat check, top ninth pass |
-| ingress, final top with the partitions | skew +-100 ps, spread 80 ps | -22.6 to +30.7 ps at SS, -14.4 to +8.7 ps at FF on all eight channels, spread 8.9 ps at SS | own ingress check, top ninth pass (the Erdenet-BND ingress report) |
-| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | **skew 112.4 ps** and insertion 548.5 ps at SS (skew from `u_read_tree.g_slice[3]` to `g_slice[6]` registers); 99.9 ps and 388.1 ps at FF | own clock check, top ninth pass |
+| top tenth pass (repairs for the ninth pass's misses), tree to the final database | met | tree: register clock pins at most 45 ps of slew at TT on the estimate (ninth pass's flow: 49 pins over 55 ps, worst 77.2 ps); global route: setup -3.1 ps, hold -2.9 ps; ECO rounds: setup +1.7 ps, hold -0.7 ps on their estimates, status line -15.3 ps and +9.6 ps on the flow SDC; detailed route: 0 violations, setup -5.0 ps, hold +2.2 ps, `core_clk` skew over the top's registers 85.4 ps at SS; threshold swaps: setup -5.9 ps against the flat-reference budgets (egress select registers), hold +4.7 ps; final status line setup -5.0 ps (flow SDC), hold +4.7 ps; register clock pins at most 50.8 ps of slew at TT (probe) | top tenth pass, 2.0 GHz Xeon, flow 2009026 (record Tenth pass: repairs for the ninth pass's sign-off misses) |
+| top timing, flat over the hierarchy | met | SS func **setup -2.7 ps** (2 endpoints: `m_axis_tready` to `u_egress.g_group[6].select_low[0]` and `select[0]`); FF func and FF shift hold +1.6 ps; SS shift met, SS func hold +28.7 ps | own flat check, top tenth pass |
+| ingress, final top with the partitions | skew +-100 ps, spread 80 ps | -22.6 to +30.7 ps at SS, -14.4 to +8.7 ps at FF on all eight channels, spread 8.9 ps at SS | own ingress check, top tenth pass (the Erdenet-BND ingress report gives the ninth pass, with the same range) |
+| `core_clk` skew and insertion, whole hierarchy | at most 100 ps and 595 ps | skew 88.2 ps and insertion 566.1 ps at SS (skew from `u_buf0.u_hi` SRAM to `u_read_tree.g_slice[2].g_level2[1].data[22]`); 81.7 ps and 397.9 ps at FF | own clock check, top tenth pass |
 | a partition's `ring_clk` and `scan_clk` pins against its `core_clk` pin in shift | within +-80 ps, early against late | `ring_clk` pins -43.7 to +46.6 ps at SS; **`scan_clk` pins +16.0 to +119.8 ps at SS** on all eight partitions, +18.9 to +92.8 ps at FF (six fail) | own clock check in shift, top ninth pass |
-| top size | plan: about 30,500 synthesized, 48,000 placed | 30,524 synthesized (the flow's count), 45,456 at global route, 46,193 final (the flow's count with the 24 macros) | top ninth pass |
+| top size | plan: about 30,500 synthesized, 48,000 placed | 30,524 synthesized (the flow's count), 44,550 at global route and 45,815 final (status lines), 45,791 cells in the final database less the macros (cell mix) | top tenth pass |
 | static IR drop | 1% partition, 2% top | sign-off's ir group passes both levels: partition 0.34% (seventh pass), top 1.01% on `VDD`, 0.37% on `VSS` (fifth pass); the flow's own report reads 2.63% at the top, which its own grid model gives as 1.12% with sign-off's workload currents at SS (record Sixth pass: the closure classes, class 7), and 1.43% at the partition (third route; pending row ir_flow) | partition seventh pass; top fifth pass; partition third route |
 
 ## What is closed and what is open
@@ -92,26 +98,30 @@ levels (frozen at 00d6b5e, then changed only by the seventh pass's four mends); 
 coverage; the four-state reset check; the constraints of both levels in both modes, with the shift exceptions backed by
 the shift simulation on random functional inputs; the channel partition from synthesis to GDS on the current RTL,
 signed off, with its hand-off views and manifest (`make handoff-bnd_channel`) and its own checks; the top from
-synthesis to GDS on the current RTL (ninth pass), with its hand-off views, scan shift (36 chains), ingress report, cell
-mix and well taps passing; the project's own checks, each seen to fail on a bad input.
+synthesis to GDS on the current RTL (tenth pass), with its ingress report, `core_clk` skew and insertion over the whole
+hierarchy, flat hold, cell mix and SLVT share passing its own checks; the project's own checks, each seen to fail on a
+bad input. The top's hand-off views, scan shift and well-tap check ran on the ninth pass and have not run on the tenth.
 
-Open, each with a row in `signoff/pending`: the top's sign-off items (slack: hold -15.3 ps at FF at two scan inputs;
-electrical: data-pin slew at 6 pins at SS and 1 at TT; clocks: port skew 48.9 ps against 47.1 ps and clock-pin slew at
-TT at 44 pins; record: the fifth pass's figures); flat timing of
-the whole hierarchy (flat_timing: setup -12.4 ps at SS, hold -15.3 ps at FF at two scan inputs); the top's `core_clk`
-skew at SS (clock_skew: 112.4 ps against 100 ps); the partitions' `scan_clk` pins in shift (shift_clock_pins: up to
-+119.8 ps from their `core_clk` pins against +-80 ps); the flow's own IR reading at the partition (ir_flow); the gap
+Open, each with a row in `signoff/pending`: the top's sign-off items that the tenth pass has not been seen to pass
+(clocks, as the ninth pass gave them: port skew 48.9 ps against 47.1 ps at one register and clock-pin slew over 60 ps
+at TT at 44 pins; record: `runs/signoff.csv` holds the fifth pass's figures), since no sign-off of the tenth pass has run
+to its end; flat setup of the whole hierarchy (flat_timing: -2.7 ps at SS at two egress select
+registers, tenth pass); the partitions' `scan_clk` pins in shift (shift_clock_pins: up to +117.3 ps from their
+`core_clk` pins at SS against +-80 ps, tenth pass); the flow's own IR reading at the partition (ir_flow); the gap
 between the ECO rounds' estimates and the detailed route (eco_estimates); and the wall time of `make signoff` from a
-clean checkout (wall_time). The top's lvs wells item, open under reason `tool:` since the third pass, was tried again
-on the ninth pass's GDS and passes with signoff 1.6d; its row was removed. The ingress at the top now passes (-22.6 to
-+30.7 ps at SS); its row was removed.
+clean checkout (wall_time). The top's `core_clk` skew passes on the tenth pass (88.2 ps at SS), and its row was removed.
 
 Known weaknesses, the longest of them (the full list is in the record Known weaknesses):
-- The flow's repairs for the ninth pass's sign-off misses have run only to the ECO rounds (tenth pass); the threshold
-  swaps' slew step has run only on the partition's routed database, as a trial.
-- Only threshold swaps, which add no cell, follow the top's detailed route; the route moved the worst setup by 12 ps
-  and the worst hold by 24 ps from the ECO rounds' figures on the global routes (ninth pass), and the clock round's
-  balance of the partitions' clock pins by up to 52 ps.
+- No sign-off of the tenth pass has run to its end: its drc, lvs, power, ir, function and record groups have not been
+  read on it.
+- The detailed route moves the partitions' `scan_clk` pins about 45 ps later against their `core_clk` pins, through
+  two long trunk nets without a non-default rule, and the clock step after the route has no slower-to-faster room,
+  since the delay buffers ahead of each trunk are all of the fastest flavour.
+- Only threshold swaps, which add no cell, follow the top's detailed route.
+- The partition's timing views give its input pins no slew limit, so the top's `ring_rst_n` and `scan_in` nets into
+  the partitions reach up to 694.0 ps at SS unrepaired.
+- The ECO rounds' second pass timed the leaf round's 11 new clock nets without their wires (their names read as pins
+  in the SPEF); the threshold-swap stage renames them before it extracts, the rounds do not.
 - Fill puts 3.56 million single and half-site fillers into the top, which slows every check of its layout.
 - The ECO's egress allowances are fixed figures read on the fifth pass, not measured on the database that they repair.
 - The scan chains are not balanced, and no capture cycle is timed or simulated.
